@@ -262,10 +262,21 @@ saved set, whatever ``PARAMS`` packets follow. ``WEIGHTS`` and
 ``CHECK_WEIGHT`` rotate the words written to SRAM B by the pass 2 copy's R at
 the time of writing.
 
+You load a layer as one ``PARAMS`` packet, then its ``WEIGHTS`` packet,
+then its ``ACTIVATIONS`` packets. A ``PARAMS`` packet that changes K or R
+must be followed by a new ``WEIGHTS`` packet. Without one, the following layer
+tiles are discarded (K) or disagree between the passes (R), because SRAM B
+holds the weights rotated by the R in force when they were written. A
+``CHECK_WEIGHT`` packet that is aborted or has fewer than two words writes
+nothing.
+
 A tile loads weights only between layers. A ``WEIGHTS`` or ``CHECK_WEIGHT``
 packet waits, with ``link_ready`` low, until every layer tile already loaded
 has been computed. An ``ACTIVATIONS`` packet waits until an activation SRAM
-is free. ``ACTIVATIONS`` packets are computed in the order received. The
+is free. Because each input beat feeds all selected tiles at once, a waiting
+tile holds the whole input stream. A result buffer is free again in the cycle
+after the last transfer of its layer tile, the empty transfer of a discard
+included. ``ACTIVATIONS`` packets are computed in the order received. The
 ``k``-th layer tile since the tile's reset (counting from 0) has the sequence
 number ``k mod 256`` and uses result buffer ``k mod 4``. It starts once its
 activations are loaded, the previous layer tile's pass 1 has finished, and
@@ -285,7 +296,8 @@ instead, and shows as an empty layer tile, when any of these holds:
 
 * the two signatures differ,
 * the two passes did not end exactly two cycles apart (their K or N copies
-  differ),
+  differ so that the products N x K differ; other differences change the
+  signature),
 * the weights are not valid: no ``WEIGHTS`` packet completed since reset,
   the last one was aborted or did not have exactly K words of the layer
   tile's pass 1 K,

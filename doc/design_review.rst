@@ -1,0 +1,164 @@
+Isfahan-NPU design review
+=========================
+
+The plan was reviewed before any design work by working concrete cases
+through it step by step. Rows AR-1 to AR-10 are the faults found in that
+review and rows SR-1 to SR-4 those of a second review. Each fix is part of
+"Isfahan-NPU specification" and "Isfahan-NPU interface", and each row names
+the bench run or flow record that covers it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-1
+     - K = 8, N = 1 on one tile. Layer tile 5 mismatches and its buffer is
+       freed, so layer tile 6 is the next to carry last, and a consumer
+       that counts by ``out_last`` files it as layer tile 5. The error
+       record names the tile but not the layer tile.
+     - High
+     - A discarded layer tile leaves as an empty one (``out_last`` set,
+       ``out_keep`` clear in its quarter), and the error record carries
+       the sequence number of each failing tile's latest discard.
+     - Cluster bench run selftest
+   * - AR-2
+     - Eight tiles mismatch in one cycle, or one tile every four cycles. A
+       crossing takes about 25 core cycles, and with a single record
+       register seven of eight events vanish with no count. A core reset
+       while the safety side samples the request can hand over a record
+       that no tile raised.
+     - High
+     - A sticky flag and a saturating count per source, merged while a
+       record is in flight. The record register is held stable and kept
+       out of the reset until acknowledged, and only the request is reset.
+     - Cluster bench runs selftest (eight tiles at once, a permanent
+       mismatch at K = 8, N = 1), reset_safety and reset_both
+   * - AR-3
+     - ``rst_core_n`` falls 300 ps after an edge that moved a beat.
+       ``in_ready`` is a flop and stays high, and the sender counts the
+       next beat as delivered while the ingress resets. After the reset the
+       decoder reads a payload beat as a header, which can write weights
+       into every tile, and both passes agree. A header with a wrong length
+       misframes the stream in the same way.
+     - High
+     - Both reset edges are synchronized. The flops that drive a port's
+       handshake enter reset one cycle before the logic behind them and
+       leave it one cycle after. ``in_last`` ends every packet, the decoder
+       drops beats up to the next ``in_last`` after a reset or a packet
+       error, and a length that disagrees with ``in_last`` is a packet
+       error.
+     - Cluster bench runs reset_core, reset_safety, reset_both and
+       malformed, tile bench run reset
+   * - AR-4
+     - Layer L (shift 3) ends and layer L + 1 (shift 5) is written while
+       L's last pixels are still in the requantizers. Both passes use shift
+       5 and a wrong pixel is released as checked, or the passes split and
+       a good layer tile is discarded. Under back-pressure a new N reframes
+       buffers that still wait.
+     - High
+     - Parameters go to a pending set that takes effect when the next layer
+       tile starts. Shift and R travel with the pixels, and each result
+       buffer keeps its own N.
+     - Tile and cluster bench runs layers
+   * - AR-5
+     - One shift register feeds both requantizers. A stuck bit turns shift
+       6 into 7 in both passes, the signatures match, and a wrong pixel is
+       released as checked.
+     - Medium
+     - Pass 2 has its own parameter copy and counters, loaded from the same
+       link word. The specification lists what stays outside the coverage.
+     - Tile and cluster bench runs selftest (``CHECK_PARAMS``)
+   * - AR-6
+     - K = 512 with every weight and activation at -128 sums to 2^23, which
+       wraps to -2^23 in 24 bits, and both passes release -128 where 127 is
+       right. With 127 operands and shift 18 the rounding add also wraps.
+     - Medium
+     - Weights are symmetric INT8 (-127 to 127) and -128 is a packet error,
+       which bounds the sum at 8,323,072. The rounding add is 25 bits wide.
+     - Tile bench runs extremes and bounds, cluster bench run malformed
+       (a -128 weight)
+   * - AR-7
+     - With ``LANES = 6`` a tile makes 12 MACs a cycle and the cluster 96,
+       which is 108 GMAC/s against 144. The weight word, pixel and
+       realignment assume 8 lanes.
+     - High
+     - The formats stay 8 lanes wide. ``LANES`` is set at the first
+       synthesis. Below 8 a pixel is padded with zeros, the rotation is
+       modulo ``LANES``, and the throughput is listed as a miss with its
+       figure.
+     - Tile first synthesis record in runs/ (cell count and ``LANES``),
+       tile and cluster bench runs workload (``effective_gmacs`` against
+       the locked goals)
+   * - AR-8
+     - Both activation SRAMs and all four result buffers in one centre
+       column of a 111 um tile leave about 42 x 31 um (1,300 um2) for
+       about 7,000 cells, which is nearly 80% at the floorplan and over 90%
+       after scan and repair.
+     - High
+     - The result buffers stand at the port edge as two mirrored pairs at
+       the inner ends of the halves. The centre column keeps about
+       2,700 um2 for the convergence logic.
+     - Tile first placement record in runs/ (centre density and global
+       route overflow)
+   * - AR-9
+     - Reserved M7 tracks leave 0.16 um between them. The next M7 width
+       after 0.032 um is 0.16 um, which needs 0.072 um of spacing, and a
+       stock 0.544 um strap would cover reserved tracks.
+     - Medium
+     - The cluster's M7 straps are groups of minimum-width wires on free
+       tracks, and each reserved track carries a one-track routing
+       obstruction.
+     - Cluster floorplan record in runs/ (no cluster shape on a reserved
+       track), cluster IR-drop result of sign-off
+   * - AR-10
+     - Counting the register in front of the result buffer's read address,
+       the first result reaches the port in cycle 9, not 8. With a busy
+       result port it is later still.
+     - Medium
+     - The pipeline is corrected to 9 cycles with 2 to spare, the latency
+       is defined with the result port idle and ready, and at most one
+       spare cycle goes between the signature and the compare.
+     - Tile bench run workload (``release_cycles`` against the locked
+       goal of 11, asserted on each layer tile)
+   * - SR-1
+     - Layer 1 runs with shift 8 and its layer tile T1 waits in the other
+       activation SRAM when layer 2's ``PARAMS`` (shift 4) arrives. T1 is
+       computed with shift 4.
+     - High
+     - The pending set is saved with each activation SRAM when its load
+       begins, and the layer tile runs with the saved set.
+     - Tile bench run layers
+   * - SR-2
+     - A truncated tile packet leaves the tile's decoder out of step with
+       the stream, and both passes agree on the bad data that follows.
+     - High
+     - Every link carries ``link_last`` and ``link_abort``. An aborted
+       ``WEIGHTS`` load invalidates the weights, and later layer tiles are
+       discarded until a good ``WEIGHTS`` packet arrives. An aborted or
+       wrong-length ``ACTIVATIONS`` packet discards its layer tile.
+     - Tile and cluster bench runs malformed
+   * - SR-3
+     - The passes' counters disagree (pass 2 has N = 5 against 4). Later
+       layer tiles are compared against the wrong stream, or the result
+       port hangs waiting for pass 2.
+     - High
+     - Pass B's start is pass A's start delayed by two cycles and reloads
+       B's counters. An end that is not two cycles after A's discards that
+       layer tile only.
+     - Tile bench run counters
+   * - SR-4
+     - After a short packet the recovery rule also drops the complete good
+       packet that follows. After a core reset the first good packet is
+       dropped without any error.
+     - High
+     - Recovery ends at the failing beat when it carries ``in_last``.
+       After a core reset the source sends a one-beat ``NOP`` first.
+     - Cluster bench runs malformed and reset_core
+
+The review also recomputed the outline of each level, the spine's routing,
+the pin counts, the ECO margins and the IR split, and found them to hold.

@@ -1,0 +1,909 @@
+Isfahan-NPU specification
+=========================
+
+Isfahan-NPU is the INT8 inference cluster of an automotive perception SoC,
+built in ASAP7 for a core clock of 1.125 GHz. Eight identical tiles, hardened
+once and placed eight times, stand in two mirrored rows of four on either
+side of a spine of shared logic. The spine takes a 256-bit stream of packets
+on the west edge, hands their parameters, weights and activations to the
+tiles over 64-bit links, merges the tiles' results onto a 256-bit result
+stream, and reports errors to the safety island in a clock domain of its own.
+
+Every layer tile is computed twice, once on each half of a tile's MAC array.
+The second pass rotates the output channels across the lanes, and a faulty
+lane then corrupts different channels in the two passes. A 64-bit signature of
+each pass's output is compared, and results leave the tile only when the two
+agree. A mismatch discards both passes, leaves an empty layer tile in the
+result stream in place of the lost one and raises an error record.
+
+The signals, packets, result and error streams and the behaviour of each
+reset are given in "Isfahan-NPU interface" and are not repeated here. This
+document describes how the cluster is built to meet them. All figures assume
+``LANES = 8`` unless stated otherwise.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Levels
+     - ``tile`` (RTL top ``npu_tile``), ``cluster`` (RTL top
+       ``npu_cluster``), and ``cluster_eco`` for the ECO revision
+   * - Clocks
+     - ``clk_core`` (888.8 ps), ``clk_safety`` (5.0 ns)
+   * - Modes
+     - ``func``, ``shift``
+   * - Resets
+     - ``rst_core_n`` and ``rst_safety_n`` at the cluster, ``rst_n``
+       (synchronous) at the tile
+   * - Cluster port prefixes
+     - ``in_`` input stream, ``out_`` result stream, ``err_`` safety
+       interface, ``scan_`` scan
+   * - Tile port prefixes
+     - ``link_`` input link, ``result_`` result link, ``status_`` events to
+       the top, ``scan_`` scan
+   * - Sizing parameter
+     - ``LANES``, lanes per half (6 to 8)
+   * - Wrappers
+     - ``sram_weight``, ``sram_activation``, ``sram_result``,
+       ``clock_gate``, ``sync_bit``
+   * - Bench figures
+     - ``FIGURE effective_gmacs``, ``FIGURE release_cycles``
+
+The period of 888.8 ps is 1/1.125 GHz rounded down, which keeps the clock
+at or above the target frequency.
+
+Tile
+----
+
+A tile computes output pixels of eight channels, one per lane, from K input
+channels, where K is a multiple of 8 from 8 to 512. A layer tile is a group
+of N output pixels (N from 1 to 128, N x K at most 2048) that share one set
+of weights. Each half of the MAC array has ``LANES`` lanes. A lane is a
+two-input dot product, and a half finishes one pixel in K/2 cycles. Half A
+runs pass 1 and half B runs pass 2 of the same pixel two cycles later.
+
+.. list-table:: Tile units
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Link decoder (``link_decoder``)
+     - Parses tile packets from the link, keeps the pending parameter set,
+       writes the weight SRAMs and the free activation SRAM, and handles
+       ``link_abort``.
+   * - Weight store
+     - Weight SRAM A (channel order) and weight SRAM B (rotated by R),
+       written in the same cycle from the same link words.
+   * - Activation store
+     - Two activation SRAMs in ping-pong. One holds the layer tile in flight
+       and is read by both halves, the other is filled from the link.
+   * - Pass control
+     - Starts each layer tile, holds each pass's parameter copy, pixel and
+       step counters, and checks that the passes end two cycles apart.
+   * - MAC halves A and B
+     - ``LANES`` lanes each, with operand, product and accumulator
+       registers.
+   * - Realignment
+     - Rotates half B's results back by R. Half A's results take a
+       matching delay.
+   * - Requantizers
+     - One per pass. Rounding add, arithmetic shift and saturation to INT8.
+   * - Signatures
+     - One 64-bit MISR per pass over its stream of output pixels, and the
+       compare.
+   * - Result buffers
+     - Four buffers in rotation that hold pass 1's pixels until the compare.
+   * - Result port
+     - Sends released layer tiles in order, and an empty layer tile for
+       each discarded one.
+
+Memories
+~~~~~~~~
+
+Each memory stands behind its wrapper, and the sizes of the macros set the
+limits on K and N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 30 22
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+     - Limit that it sets
+   * - Weight SRAM
+     - ``fakeram_256x128``
+     - 2
+     - One step, 16 weights (two for each of 8 lanes)
+     - K/2 steps of 256, so K at most 512
+   * - Activation SRAM
+     - ``fakeram_256x64``
+     - 2
+     - 8 activations of one pixel
+     - N x K/8 words of 256, so N x K at most 2048
+   * - Result buffer
+     - ``fakeregfile_128x64`` (1R1W)
+     - 4
+     - One output pixel, channel ``c`` in byte ``c``
+     - N pixels of 128
+
+Weights are loaded only between layers, because both weight SRAMs are read
+in every cycle of a layer. Activations for the next layer tile are loaded
+into the free activation SRAM while the current one computes. A layer tile
+takes N x K/8 link words to load and N x K/2 cycles to compute. Loading
+therefore needs a quarter of the compute time at the full link rate.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The table follows one step of one pass through the pipeline. Cycle ``a`` is
+the edge at which the step is accumulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Edge
+     - Stage
+     - Registered
+   * - ``a - 4``
+     - Address
+     - The step address of the pass's weight SRAM and, every fourth step,
+       the activation word address, in registers next to the macros.
+   * - ``a - 3``
+     - Read
+     - The macros take the address and deliver the read data within the
+       cycle.
+   * - ``a - 2``
+     - Operand
+     - Per lane, its two weights and the two activations of the step.
+   * - ``a - 1``
+     - Product
+     - Per lane, the two signed 8 x 8 products.
+   * - ``a``
+     - Accumulate
+     - Per lane, the 24-bit sum.
+
+On the first step of a pixel the accumulator loads the sum of the two
+products instead of adding them to its contents. The previous pixel's sum is
+copied into the result register at the same edge. Accumulate-and-clear
+therefore takes one cycle, and consecutive pixels, layer tiles and result
+buffers follow each other with no idle cycle.
+
+An activation word holds 8 input channels, which is four steps of work. Each
+half therefore reads the activation SRAM in flight once every four cycles,
+half B two cycles after half A, and the two halves share its single port in
+alternate slots. Half A reads weight SRAM A and half B reads weight SRAM B in
+every cycle.
+
+Dual pass and rotation
+~~~~~~~~~~~~~~~~~~~~~~
+
+In pass 1, lane ``l`` of half A computes output channel ``l`` from weight
+SRAM A. In pass 2, lane ``l`` of half B computes output channel
+``(l + R) mod LANES`` from weight SRAM B, which holds the same weights with
+the lane fields rotated by R. Because R runs from 1 to ``LANES`` - 1, no
+lane computes the same channel in both passes. A faulty lane ``l`` corrupts
+channel ``l`` in pass 1 but channel ``(l + R) mod LANES`` in pass 2.
+
+The link decoder writes SRAM B in the same cycle as SRAM A from the same two
+link words, rotated by the R of the pass 2 pending copy at the time of
+writing. The realignment later uses the R that the layer tile saved when its
+activations were loaded. The two agree when you send each layer as its
+``PARAMS`` packet, then its ``WEIGHTS`` packet, then its ``ACTIVATIONS``
+packets. A ``PARAMS`` packet with a different R between a layer's
+``WEIGHTS`` and its ``ACTIVATIONS`` makes every later layer tile of that
+layer mismatch, and each is discarded.
+
+With ``LANES`` below 8 a pixel carries ``LANES`` channels padded with zeros,
+the rotation is modulo ``LANES``, and the throughput target is missed. The
+value of ``LANES`` is set at the first synthesis and recorded in runs/.
+
+Realignment
+~~~~~~~~~~~
+
+The realignment network rotates half B's ``LANES`` x 24-bit results back by
+R, so that output channel ``c`` takes half B's lane ``(c - R) mod LANES``.
+Half A's results pass through a register stage of the same depth, and from
+there on channel ``c`` of both passes lines up, two cycles apart. R and the
+shift travel down the pipeline beside the pixel they belong to, and are not
+taken from any register that a later packet can change.
+
+Requantizer
+~~~~~~~~~~~
+
+Each pass has its own requantizer, with the arithmetic given in
+"Isfahan-NPU interface" (section Tile behaviour seen from the ports). It
+takes two stages, the rounding add in cycle 3 and the shift and saturation
+in cycle 4 of the release pipeline. Because the shift is arithmetic, a value
+halfway between two results rounds towards positive infinity.
+
+The symmetric weight range bounds the sum. The largest product magnitude is
+128 x 127 = 16,256 (an activation of -128 with a weight of 127 or -127), so
+at K = 512 the sum stays within 512 x 128 x 127 = 8,323,072, which is less
+than 2^23 = 8,388,608 and fits a signed 24-bit accumulator. A weight of -128
+would allow 512 x 128 x 128 = 2^23, which wraps to -2^23. This is why -128
+is a packet error. The rounding constant reaches 2^22 = 4,194,304 at shift
+23, and 8,323,072 + 4,194,304 = 12,517,376 exceeds 2^23 - 1. The rounding
+add is therefore 25 bits wide.
+
+Signature
+~~~~~~~~~
+
+Each pass has a 64-bit multiple-input signature register over its stream of
+64-bit output pixels. For each pixel ``p`` of a layer tile it computes::
+
+    s_next = {s[62:0], 1'b0} ^ (s[63] ? 64'h1B : 64'h0) ^ p
+
+and for the first pixel of a layer tile ``s_next = p``, as if ``s`` were
+zero. The feedback polynomial is x^64 + x^4 + x^3 + x + 1. Pass 1's
+signature completes two cycles before pass 2's, and the two are compared in
+the cycle after pass 2's completes.
+
+Result buffers and result port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``k``-th layer tile since reset uses result buffer ``k mod 4``. The
+buffer keeps the layer tile's N and sequence number, and a layer tile that
+waits under back-pressure is framed by that N, whatever the next layer tiles
+use. Pass 1 writes pixel ``p`` at address ``p``. Pass 2 writes nothing and
+only feeds its signature.
+
+A buffer is taken when its layer tile's first weight address is registered,
+and goes through the states below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Meaning
+   * - Free
+     - Available to the next layer tile in rotation.
+   * - Filling
+     - Pass 1 writes its pixels.
+   * - Waiting
+     - Pass 1 is complete. The compare has not yet been made.
+   * - Released
+     - The signatures matched and no discard condition holds. The result
+       port reads the N pixels, one per cycle while ``result_ready`` is
+       high, and sets ``result_last`` on pixel N - 1.
+   * - Discarded
+     - The buffer is not read. The result port sends one transfer with
+       ``result_keep`` low and ``result_last`` high in the layer tile's
+       place, and the tile pulses ``status_valid`` with the sequence
+       number.
+
+The result port serves the buffers in rotation order, and released and
+discarded layer tiles leave in the order they were loaded. A buffer becomes
+free in the cycle after its last transfer, the empty one of a discard
+included, has left the port. ``result_valid`` is driven by a flip-flop.
+
+The discard conditions are listed in "Isfahan-NPU interface" (section Tile
+behaviour seen from the ports). Pass control detects misaligned passes. The
+weights-valid flag and the load status saved with the activation SRAM are
+checked when the layer tile starts, and the compare detects a signature
+mismatch. A layer tile with any of the four still runs, and the decision is
+taken at its compare, which keeps every discarded layer tile in its place
+in the order.
+
+Parameters
+~~~~~~~~~~
+
+The link decoder keeps a pending parameter set (K, N, shift and R) in two
+copies, one per pass. ``PARAMS`` writes both and ``CHECK_PARAMS`` writes the
+pass 2 copy alone. When an ``ACTIVATIONS`` packet starts to load, both
+copies are saved beside the activation SRAM that it fills, together with the
+packet's load status. The layer tile in that SRAM runs with the saved set.
+A ``PARAMS`` packet for the next layer that arrives while layer tiles of
+this layer are already loaded changes only the pending set, and those layer
+tiles keep their layer's parameters.
+
+When a layer tile starts, pass 1 loads its counters from the saved pass 1
+copy, and pass 2 loads its counters from the saved pass 2 copy two cycles
+later. Neither pass reads the pending set after that.
+
+Weights valid
+~~~~~~~~~~~~~
+
+The tile keeps a weights-valid flag and the number of words of the last
+``WEIGHTS`` packet. The flag is cleared by reset and by a ``WEIGHTS`` packet
+that ends with ``link_abort``, and is set by one that completes without it.
+At its start a layer tile checks that the flag is set and that the word
+count equals its pass 1 K (two words per step, K/2 steps). Otherwise the
+layer tile is discarded, and so is every later one until a good ``WEIGHTS``
+packet arrives.
+
+A ``WEIGHTS`` or ``CHECK_WEIGHT`` packet holds ``link_ready`` low until
+every layer tile already loaded has been computed, because both weight SRAMs
+are read throughout a layer.
+
+Pass alignment
+~~~~~~~~~~~~~~
+
+Pass 2 does not start on its own. Its start is pass 1's start delayed by two
+cycles, and it reloads pass 2's pixel and step counters in whatever state
+they are. Pass control expects pass 2's end exactly two cycles after pass
+1's end. When it comes at any other time, or not at all before the next
+start, that layer tile is discarded. Because the next start reloads pass 2,
+a differing K or N in pass 2's copy costs only the layer tiles that use it,
+and the result port does not wait for a pass that has lost step.
+
+When pass 2's K and N differ from pass 1's but N x K is the same, the passes
+end two cycles apart. Their pixel streams then differ in length and values,
+and the signature compare discards the layer tile.
+
+Coverage of the dual pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The signatures cover the lanes, the accumulators, the realignment, the
+requantizers, the signature registers, and each pass's parameter copies and
+counters. The following are outside this coverage, and no claim is made for
+them:
+
+* the weight and activation SRAM arrays (the activation SRAM is read by
+  both passes, and both weight SRAMs are written from the same words),
+* the link and the packet decoder, which feed both passes the same words,
+* the result buffers and the result port, which come after the compare.
+
+Checker self-test
+~~~~~~~~~~~~~~~~~
+
+``CHECK_WEIGHT`` writes one weight step into weight SRAM B alone, at
+``STEP`` and rotated like ``WEIGHTS``. ``CHECK_PARAMS`` writes the pass 2
+copy of the pending set alone. Both make the passes disagree on purpose, so
+that the safety island and the testbench can drive the compare, the discard,
+the empty layer tile, the status event and the error record through the
+ports. The changed step stays in SRAM B, and the changed copy stays pending,
+until the next ``WEIGHTS`` or ``PARAMS`` packet. To return to normal
+operation you send the layer's ``PARAMS`` and ``WEIGHTS`` again.
+
+Release latency
+~~~~~~~~~~~~~~~
+
+The release latency is counted from the last pass 2 accumulation of a layer
+tile to the first cycle in which its first pixel is valid at the result
+port, with the port idle and ``result_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - 0
+     - Last pass 2 accumulation
+   * - 1
+     - Result register
+   * - 2
+     - Realignment
+   * - 3
+     - Rounding add
+   * - 4
+     - Shift and saturation
+   * - 5
+     - Signature
+   * - 6
+     - Compare
+   * - 7
+     - Buffer read address registered
+   * - 8
+     - Buffer read
+   * - 9
+     - First pixel at the port (``result_valid`` high)
+
+The limit is 11 cycles, which leaves two spare cycles for stages that timing
+may still need. At most one of them may go between the signature and the
+compare. When the port is busy with an earlier layer tile the release is
+later, and such cases are not counted.
+
+Top
+---
+
+The top is the spine between the two rows. All of it runs on ``clk_core``
+except the error reporter, which runs on ``clk_safety``.
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - Ingress
+     - Registers ``in_`` at the west edge. A skid buffer lets ``in_ready``
+       come from a flip-flop.
+   * - Packet decoder
+     - Reads each header beat, writes ``ERR_ENABLE`` from ``CONFIG``,
+       forwards the tile header word of a ``TILE`` packet to each selected
+       tile, makes every check of "Isfahan-NPU interface" (section Tile
+       packets), and recovers as its section Packet errors and recovery
+       describes.
+   * - Splitter
+     - Sends quarter ``q`` of every payload beat to column ``q`` of the
+       selected rows. A beat advances only when every selected tile can
+       take its quarter.
+   * - Link stations
+     - Register stages with skid buffers on the inbound link of each column
+       and on the result link of each tile, so that no combinational or
+       ready path spans the spine.
+   * - Merge
+     - Chooses a row round robin among rows with a pixel waiting, and fills
+       one output beat with every column of that row that has one.
+   * - Egress
+     - The output register bank with a skid buffer, at the east end of the
+       spine. Every ``out_`` output comes from a flip-flop and ``out_ready``
+       goes straight into one.
+   * - Error collector
+     - In ``clk_core``. A sticky flag and a count saturating at 255 for each
+       of the nine sources, the sequence number of each tile's latest
+       discard, and the record register.
+   * - Error reporter
+     - In ``clk_safety``. Presents one record at a time on ``err_``.
+   * - Reset and clock
+     - A two-flop synchronizer for each reset, the port-flop staging, and
+       the spine register that drives every tile's ``rst_n``.
+
+The decoder can take a header beat in any cycle, and back-to-back packets
+need no idle beat between them. A ``WEIGHTS`` packet to a tile that is still
+computing holds its link, and because every beat feeds all four columns the
+whole input stream waits with it. Send a layer's ``WEIGHTS`` once its tiles
+have drained, or accept the stall.
+
+The stations stand one column pitch (168 um) apart, which bounds the
+longest wire between two registers on the spine. Each station adds one cycle
+of latency, which the release latency does not count because it lies
+outside the tile.
+
+Error crossing
+~~~~~~~~~~~~~~
+
+The collector merges new events into its flags and counts in every cycle,
+also while a record is in flight. When at least one flag is set and no
+record is in flight, it copies flags, counts and sequence numbers into the
+record register, clears them (keeping the events of that cycle) and raises
+the request. The record register is held stable and is not reset until the
+acknowledge returns. Only the request is reset by ``rst_core_n``.
+
+The request and the acknowledge cross through two-flop synchronizers
+(``sync_bit``) in a four-phase handshake. The reporter captures the held
+record when its synchronized request rises, presents it on ``err_``, and
+raises the acknowledge only after the ``err_`` transfer. A safety reset
+while a record is presented therefore leaves the request high, and the
+reporter presents the same record again after the reset. With ``err_ready``
+high a crossing takes about 25 core cycles, most of them in the two
+synchronizations into ``clk_safety`` (2 x 2 x 5 ns = 20 ns, 22.5 core
+cycles). Eight tiles can fail in one cycle, and one tile can fail every four
+cycles. The counts, not the number of records, carry the events.
+
+Reset and clock
+~~~~~~~~~~~~~~~
+
+No functional flop has an asynchronous reset pin, because ASAP7's scan flops
+have none. Each raw reset is synchronized on both edges by two flops, and
+the synchronized reset is then staged. The flops that drive a port's
+handshake (``in_ready``, ``out_valid``, ``err_valid``, ``link_ready``,
+``result_valid``) enter reset one cycle before the logic behind them and
+leave it one cycle after. The core reset reaches every tile from one
+register in the spine, and all tiles leave reset in the same cycle.
+
+Throughput
+----------
+
+A tile makes 16 checked MACs per cycle (8 lanes of two MACs, counted once
+for the two passes), and the cluster 128. At 888.8 ps this is
+16 / 0.8888 ns = 18.00 GMAC/s per tile and 128 / 0.8888 ns = 144.01 GMAC/s
+per cluster. With no headroom left, the MAC pipeline switches pixels,
+layer tiles and buffers with no idle cycle, and ``effective_gmacs`` is
+measured in steady state within one layer.
+
+Input stream
+~~~~~~~~~~~~
+
+A row of four tiles is loaded by one ``ACTIVATIONS`` packet per layer tile,
+of N x K/8 payload beats and one header beat. When the two rows compute
+different layer tiles, both rows together need 2(N x K/8 + 1) beats for
+every N x K/2 cycles of compute. Full throughput therefore needs
+
+    2(N x K/8 + 1) <= N x K/2, that is N x K >= 8,
+
+with packets sent back to back. At the smallest layer tile, N x K = 8
+(K = 8, N = 1), the stream carries 4 beats in 4 cycles and has no slack. In
+general the stream has 1/2 - 4/(N x K) of its beats free. At N x K = 16
+this is a quarter, and it approaches half for large layer tiles. The
+payload alone uses 16 of the stream's 32 bytes per cycle.
+
+Result buffers
+~~~~~~~~~~~~~~
+
+The four result buffers set a second bound for the smallest layer tiles.
+Let D = N x K/2 be the compute time of a layer tile. A buffer is taken four
+cycles before the layer tile's first pass 1 accumulation and is free again
+in the cycle after its last pixel has left the port, which with the port
+idle and ready is D + N + 14 cycles later. At full rate the same buffer is
+taken again after 4D cycles, and full rate needs 3D >= N + 14. This holds
+for every allowed layer tile except K = 8 with N = 1, which runs at 16/19 of
+full rate. The smallest layer tile that runs at the full 144 GMAC/s is
+therefore N x K = 16, and ``effective_gmacs`` is measured with N x K of at
+least 16.
+
+Output stream
+~~~~~~~~~~~~~
+
+At K = 8 each tile yields a pixel every four cycles, eight pixels in four
+cycles for the cluster. The merge puts up to four pixels of one row into a
+beat. The output stream then needs two beats in four cycles, or 16 of its 32
+bytes per cycle.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk_core``
+     - 888.8 ps (1.125 GHz)
+     - 10 ns (100 MHz)
+     - The tiles and the top except the error reporter
+   * - ``clk_safety``
+     - 5.0 ns (200 MHz)
+     - 10 ns (100 MHz)
+     - The error reporter and its synchronizers
+
+The two clocks are asynchronous. The only crossings are the error handshake
+and the inputs of the reset synchronizers. The clock uncertainty is 27 ps
+for setup and 8 ps for hold in both modes.
+
+Resets
+~~~~~~
+
+Each reset can be asserted alone or together with the other, at any time,
+with both clocks running. Its effect and its minimum length are given in
+"Isfahan-NPU interface" (section Resets). The core reset's minimum length
+covers the two synchronizer stages, the port-flop staging, the spine
+register and the 8 cycles of ``rst_n`` that a tile needs, with margin for
+the asynchronous edge. The safety reset's covers its synchronizer, the
+staging and the reporter's capture register.
+
+A core reset alone clears the spine and every tile, keeps the SRAM contents
+but marks the weights invalid, and leaves the record register as it is
+until the safety side acknowledges. A record in flight is therefore
+delivered whole or lost whole. A safety reset alone clears the reporter, and
+the held record is presented again after it. Together they do both. A
+transfer in flight when a reset starts is lost, and no port accepts or
+offers a transfer while the logic behind it is in reset.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+In the ``func`` mode ``scan_en`` is low and the clocks run at their
+functional periods. In the ``shift`` mode ``scan_en`` is high and both clock
+ports carry the 100 MHz shift clock.
+
+Scan is full scan with one clock per chain. Every register, the reset
+synchronizers included, is a plain flop with a synchronous reset, and every
+flop is on a chain. A tile
+has two chains and the top two, 18 in all. Chains ``2t`` and ``2t + 1`` run
+through tile ``t``, chain 16 through the top's ``clk_core`` flops and chain
+17 through its ``clk_safety`` flops. No chain ends on the first stage of a
+synchronizer. The RTL ties ``scan_out`` low, and the flops are swapped for
+scan flops after the floorplan and stitched by location after the first
+global placement.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register bank with an enable, 8 bits or wider, is clocked through the
+``clock_gate`` wrapper, which holds the kit's ``ICGx1_ASAP7_75t_L``. Its
+test enable is ``scan_en``, which keeps the gated flops shifting in
+``shift`` mode. A gated bank with a synchronous reset has the reset in its
+gate's enable. Single-bit control flops use plain enables.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile contains eight macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 15 20
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Total (um2)
+   * - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.0
+     - 1404.5
+     - 2809.0
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - 702.2
+     - 1404.5
+   * - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - 280.9
+     - 1123.6
+   * - All
+     - 8
+     -
+     -
+     - 5337
+
+Tile outline
+^^^^^^^^^^^^
+
+.. note::
+
+   The outline below is the estimate that the floorplan starts from. It is
+   replaced by the outline derived from the first synthesis of the tile,
+   whose cell count and area are recorded in runs/.
+
+The tile is a 1:1.4 rectangle with its long edge facing the spine, sized for
+53% utilization at the start of placement, macros included. The estimate
+takes 27,000 cells at about 0.145 um2:
+
+* standard cells 27,000 x 0.145 = 3,915 um2,
+* with the macros 3,915 + 5,337 = 9,252 um2,
+* core area 9,252 / 0.53 = 17,457 um2,
+* outline sqrt(17,457 x 1.4) = 156.3 um by 156.3 / 1.4 = 111.7 um.
+
+The estimate is rounded to 111 x 156 um, where the same cells give 53.4%.
+
+Macro placement
+^^^^^^^^^^^^^^^
+
+The placement follows the data flow. Weights enter each lane from the
+outside, accumulators leave it towards the centre, and pixels drop to the
+result buffers and the port on the spine-facing edge. The north row is
+described as drawn, with the port edge to the south.
+
+* Weight SRAM A stands at the west edge and weight SRAM B at the east edge,
+  each with its pins facing inward. The macros' pins are on their left
+  edge, and SRAM A is mirrored.
+* The lanes of each half are stacked between its weight SRAM and the
+  centre, which keeps each lane's 128-bit weight path short.
+* The two activation SRAMs stand side by side at the centre of the far
+  (north) edge, with their pins facing outward to their halves.
+* Below them a centre column about 42 um wide and 65 um tall (about
+  2,700 um2) holds only the logic where both halves' 192 accumulator bits
+  converge: realignment, requantizers, signatures, compare and buffer
+  control, about 7,000 cells of which about 1,560 are flops.
+* The four result buffers stand at the port edge as two mirrored pairs, one
+  at the inner end of each half, with their pins facing the centre.
+
+The buffers stay out of the centre column because a column that also held
+them would keep only about 42 x 31 um (1,300 um2) for the convergence
+logic. Its 7,000 cells take about 7,000 x 0.145 = 1,015 um2, which is 78%
+of that band before scan flops and repair, and well over 90% after. In the
+2,700 um2 column the same cells start at about 37%. The centre's density is
+checked at the first placement and its overflow at global routing.
+
+Every signal pin of the tile is on the port edge, in its middle third
+(52 um). The link pins stand on one side of the centre and the result and
+status pins on the other, with the clock between them. The 152 signal pins
+fit this span with room to spare. The tile routes on M1 to M6 and has its
+supply pins on M6.
+
+Cluster
+~~~~~~~
+
+The north row is placed as drawn and the south row mirrored about the x
+axis, which turns every tile's port edge towards the spine. With the
+estimated tile outline the die is derived as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Dimension
+     - Sum
+     - Result (um)
+   * - Width
+     - 4 tiles of 156, 3 channels of 12, 2 margins of 10
+     - 680
+   * - Height
+     - 2 tiles of 111, a spine of 30, 2 margins of 5
+     - 262
+
+The channels between tiles are at most 12 um wide and hold clock branches
+and repeaters. The data flow east along the spine. The ingress and decoder
+stand at the west end, a station at each column, and the merge and egress
+at the east end. The egress flops stay within 40 um of the east edge.
+
+The spine height is set by routing, not by cell area. The top's estimated
+14,000 cells take about 2,000 um2 of the spine's 20,400 um2. The worst cut
+across the spine lies just west of column 3. It carries column 3's inbound
+link (about 70 wires), the result links of the six tiles of columns 0 to 2
+(6 x 68 = 408 wires) and column 3's status events, about 500 signals in
+all. M7 is vertical and the tiles occupy M1 to M6 above their area. These
+signals can therefore run east only within the spine, on M4 (0.048 um
+pitch) and M6 (0.064 um pitch). In 30 um these give 625 + 468 = 1,093
+tracks. With half of them left for power, vias and local wiring, about 546
+remain, just above the demand. A lower spine would not route.
+
+Cluster pins
+^^^^^^^^^^^^
+
+No wire can run horizontally above the tiles. Every pin on the west and east
+edges therefore lies within the spine's height or in the margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 10 36
+
+   * - Edge
+     - Pins
+     - Count
+     - Place
+   * - West
+     - ``in_data``, ``in_valid``, ``in_ready``, ``in_last``
+     - 259
+     - Within the spine's height in bit order, 12.4 um at one M4 track a
+       pin
+   * - West
+     - ``clk_core``, ``rst_core_n``, ``rst_safety_n``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 40
+     - Beside the input stream, within the spine's height or the margins
+   * - North
+     - ``out_`` (base revision)
+     - 267
+     - At the east end, reached on free M7 tracks over the north tile of
+       column 3
+   * - East
+     - ``out_`` (ECO revision)
+     - 267
+     - Within the spine's height, in the order of the table in
+       `ECO revision`_
+   * - South
+     - ``err_valid``, ``err_ready``, ``err_data``, ``clk_safety``
+     - 148
+     - In the mouth of the centre channel of the south row, about 7 um at
+       one M5 track a pin
+
+The error collector and reporter stand in the spine at the centre, next to
+the channel that leads to the error pins.
+
+M7 reservation and straps
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The cluster routes on M1 to M7. Every third M7 track is kept free for the
+SoC's feedthroughs and carries a one-track routing obstruction. At the M7
+pitch of 0.064 um the reserved tracks are 0.192 um apart, and the wires on
+them leave 0.16 um between each other. The next M7 width after 0.032 um is
+0.16 um, which needs 0.072 um of spacing on each side. Only minimum-width
+wires fit between reserved tracks, two in each gap.
+
+The cluster's M7 supply straps are therefore groups of minimum-width wires
+on free tracks. A group over eight track triples (1.536 um) holds 16 wires,
+0.512 um of metal, about as much as one 0.544 um strap that would have
+covered reserved tracks. The strap groups feed the tiles' M6 supply pins.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop limit of 2% per rail is shared between the levels, because
+their drops add. A tile may drop 1.0% from its M6 supply pins, and the
+cluster grid 1.0% from the cluster's supply pins to the tiles' pins and the
+top's cells. Each SRAM is assumed to draw 3 mW, which is 24 mW for the eight
+macros of a tile. The drop is measured on the routed layout of each level
+with the activity of the workload.
+
+Timing budgets
+--------------
+
+The targets of the requirements (Requirements, in priority order) hold at
+SS, 0.63 V, 100 C with 5% OCV, and hold is also met at FF. The SRAM figures
+rest on the macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Path
+     - Budget
+     - Derivation
+   * - SRAM clock to read data
+     - 240 ps (estimate)
+     - 218 ps with the 10% derate of a typical-only view
+   * - SRAM setup and hold
+     - 55 ps (estimate)
+     - 50 ps with the same derate
+   * - SRAM inputs at SS
+     - about 737 ps (estimate)
+     - 888.8 ps less 27 ps uncertainty, 55 ps setup and about 70 ps for
+       the launching flop next to the macro
+   * - Early SRAM clock at FF
+     - about 31 ps (estimate)
+     - 55 ps hold and 8 ps uncertainty less about 32 ps of clock-to-output
+       and wire from the launching flop
+   * - ``in_`` ports
+     - 356 ps input delay
+     - 888.8 - 356 - 27 = 505.8 ps inside the cluster
+   * - ``out_`` ports
+     - 356 ps output delay
+     - 505.8 ps inside the cluster
+   * - ``err_`` ports
+     - 2.5 ns
+     - Half the ``clk_safety`` period
+
+Every input of an SRAM is registered next to the macro, and the SRAMs are
+clocked early enough to cover hold without long chains of delay buffers.
+Every cluster port in a ``func`` interface carries that interface's budget
+in both directions. ``in_ready`` has the input stream's 356 ps and
+``out_ready`` the result stream's. The port delays are counted from the
+mean clock arrival at the port registers. The ``in_`` inputs go straight
+into flops and ``in_ready`` comes straight from one, and the ``out_`` and
+``err_`` ports are built the same way.
+
+ECO margins
+~~~~~~~~~~~
+
+The ECO revision tightens the input delay to 462 ps and the output delay to
+445 ps with every flop and the clock tree frozen. The base revision
+therefore keeps margins at the slow corner:
+
+* every ``in_`` path has at least 120 ps of setup slack, which covers the
+  462 - 356 = 106 ps that the ECO removes with 14 ps to spare,
+* every ``out_`` path has at least 100 ps, which covers 445 - 356 = 89 ps
+  with 11 ps to spare,
+* the egress flops stay within 40 um of the east edge, so the ECO's new
+  ``out_`` wires are shorter than the base revision's climb of about
+  130 um to the north edge.
+
+Cell flavours
+~~~~~~~~~~~~~
+
+LVT is the main flavour and gives the flops and clock buffers. SLVT may be
+used for at most 35% of the cells at each level.
+
+ECO revision
+------------
+
+The ECO revision (``cluster_eco``) is a script on the routed base database.
+It keeps the clock tree, every flop and the tile databases as they are,
+adds, resizes or moves at most 1,500 cells, is proved equivalent to the RTL
+and is signed off again. It moves the result bus and its handshake to the
+east edge, within the spine's height, in the NoC router's port order. The
+table gives that order from south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Position
+     - Pin
+   * - 0
+     - ``out_valid``
+   * - 1
+     - ``out_ready``
+   * - 2
+     - ``out_row``
+   * - 3 to 6
+     - ``out_last[0]`` to ``out_last[3]``
+   * - 7 to 10
+     - ``out_keep[0]`` to ``out_keep[3]``
+   * - 11 to 266
+     - ``out_data[0]`` to ``out_data[255]``
+
+The 267 pins fit the spine's 30 um even at two M4 tracks a pin (25.6 um).
+Both revisions ship.
