@@ -369,10 +369,10 @@ Each reset can be asserted alone, at any time, with both clocks running.
      - Effect
    * - ``rst_core_n``
      - 16 ``clk_core`` cycles
-     - Clears the ingress, decoder, stations, merge, egress, error collector counts and flags, and every tile. ``in_ready`` and ``out_valid`` fall within 3 ``clk_core`` cycles of the assertion and stay low until at least 6 cycles after the release. Beats in flight are lost. SRAM contents are kept but no longer valid: weights must be loaded again.
+     - Clears the ingress, decoder, stations, merge, egress, error collector counts and flags, and every tile. ``in_ready`` and ``out_valid`` fall within 4 ``clk_core`` cycles of the assertion and stay low until at least 6 cycles after the release. Beats in flight are lost. SRAM contents are kept but no longer valid: weights must be loaded again.
    * - ``rst_safety_n``
      - 6 ``clk_safety`` cycles
-     - Clears the error reporter. ``err_valid`` falls within 3 ``clk_safety`` cycles and stays low until at least 4 cycles after the release. A record that was presented and not accepted is presented again after the release.
+     - Clears the error reporter. ``err_valid`` falls within 4 ``clk_safety`` cycles and stays low until at least 4 cycles after the release. A record that was presented and not accepted is presented again after the release.
 
 The flops that drive ``in_ready``, ``out_valid`` and ``err_valid`` enter
 reset one cycle before the logic behind them and leave it one cycle after,

@@ -1,0 +1,17 @@
+// Two-flop synchronizer
+
+module sync_bit (
+  input  logic clk,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic first_stage;
+
+  // Resolve, then settle
+  always_ff @(posedge clk) begin
+    first_stage <= async_in;
+    sync_out <= first_stage;
+  end
+
+endmodule
