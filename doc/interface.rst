@@ -254,7 +254,10 @@ after a core reset must be a ``NOP``.
 Tile behaviour seen from the ports
 ----------------------------------
 
-Each tile keeps a pending parameter set in two copies, one per pass.
+Each tile keeps a pending parameter set in two copies, one per pass. After
+a reset both copies hold K = 8, N = 1, ``SHIFT`` 0 and R 0, and the weights
+are not valid, so you must send ``PARAMS`` and ``WEIGHTS`` before the first
+``ACTIVATIONS`` packet.
 ``PARAMS`` writes both, ``CHECK_PARAMS`` only the pass 2 copy. When an
 ``ACTIVATIONS`` packet starts to load, both copies are saved with that
 activation SRAM, and the layer tile that it holds runs with exactly that
@@ -270,9 +273,11 @@ holds the weights rotated by the R in force when they were written. A
 ``CHECK_WEIGHT`` packet that is aborted or has fewer than two words writes
 nothing.
 
-A tile loads weights only between layers. A ``WEIGHTS`` or ``CHECK_WEIGHT``
-packet waits, with ``link_ready`` low, until every layer tile already loaded
-has been computed. An ``ACTIVATIONS`` packet waits until an activation SRAM
+A tile loads weights only between layers. The header word of every packet
+is accepted at once. The first payload word of a ``WEIGHTS`` or
+``CHECK_WEIGHT`` packet waits, with ``link_ready`` low, until every layer
+tile already loaded has been computed, and the old weights stay valid until
+that word is accepted. An ``ACTIVATIONS`` packet waits until an activation SRAM
 is free. Because each input beat feeds all selected tiles at once, a waiting
 tile holds the whole input stream. A result buffer is free again in the cycle
 after the last transfer of its layer tile, the empty transfer of a discard
