@@ -1,0 +1,139 @@
+# Cluster placement
+
+set stage place
+set start 2_floorplan
+source flow/cluster/setup.tcl
+file mkdir $build/reports
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# Spine between the tile rows
+set spine_bottom 0
+set spine_top [$die yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "npu_tile"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    } else {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+    }
+}
+
+# Keep the egress within 40 um of the east edge
+# The later revision moves the result pins to the east edge with every flop frozen, so the egress
+# registers must already stand where those pins will be.
+set egress_west [expr {[$die xMax] - 36 * $dbu}]
+set egress [odb::dbRegion_create $block egress]
+odb::dbBox_create $egress $egress_west $spine_bottom [$die xMax] $spine_top
+$egress setRegionType INCLUSIVE
+set egress_cells 0
+foreach inst [$block getInsts] {
+    if {[string match u_egress.* [$inst getName]]} {
+        $egress addInst $inst
+        incr egress_cells
+    }
+}
+puts "place: $egress_cells egress cells kept east of [expr {$egress_west / double($dbu)}] um"
+
+# Routing layers, signals up to M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Global placement, timing and routability driven
+global_placement -timing_driven -routability_driven -density 0.45
+
+# Clock port that reaches a flop, through the clock gates
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+        set net [[[$driver getInst] findITerm CLK] getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
+}
+
+# Scan chains of the top by clock and location
+# Each chain runs east along the lower half of its flops and back west along the upper half, so that it
+# starts and ends at the scan pins on the west edge.
+set core_flops {}
+set safety_flops {}
+foreach flop [scan_flops] {
+    if {[clock_source [$block findInst [lindex $flop 0]]] eq "clk_safety"} {
+        lappend safety_flops $flop
+    } else {
+        lappend core_flops $flop
+    }
+}
+foreach {chain flops} [list 16 $core_flops 17 $safety_flops] {
+    set by_height [lsort -integer -index 2 $flops]
+    set half [expr {[llength $by_height] / 2}]
+    set outward [order_by_location [lrange $by_height 0 [expr {$half - 1}]] 10.0]
+    set inward [lreverse [order_by_location [lrange $by_height $half end] 10.0]]
+    stitch_scan_chain scan_in\[$chain\] scan_out\[$chain\] [concat $outward $inward] *first_stage*
+}
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+
+# Repair setup with the stream ports at their later budgets
+# The later revision adds 106 ps of input and 89 ps of output delay with every flop frozen. Repairing
+# against 476 ps on in_ and 456 ps on out_ keeps 120 ps and 100 ps in hand at 356 ps, and the
+# constraints are read again afterwards.
+set stream_inputs [get_ports {in_valid in_last in_data[*]}]
+set result_outputs [get_ports {out_valid out_data[*] out_keep[*] out_last[*] out_row}]
+set_input_delay -clock clk_core -max 476 $stream_inputs
+set_output_delay -clock clk_core -max 476 [get_ports in_ready]
+set_output_delay -clock clk_core -max 456 $result_outputs
+set_input_delay -clock clk_core -max 456 [get_ports out_ready]
+repair_timing -setup
+read_sdc constraints/cluster_func.sdc
+
+# Legal placement
+detailed_placement
+check_placement
+run_hook place
+
+# Check the egress registers against the east edge
+set farthest 0
+foreach inst [$block getInsts] {
+    if {[string match u_egress.* [$inst getName]]} {
+        set farthest [expr {max($farthest, [$die xMax] - [[$inst getBBox] xMin])}]
+    }
+}
+require {$farthest <= 40 * $dbu} [format "egress within 40 um of the east edge, farthest %.1f um" [expr {$farthest / double($dbu)}]]
+
+# Placed timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock -digits 1 > $build/reports/3_place_setup.txt
+report_checks -path_delay max -from [get_ports {in_valid in_last in_data[*]}] -group_path_count 5 -digits 1 > $build/reports/3_place_stream_inputs.txt
+report_checks -path_delay max -to [get_ports in_ready] -digits 1 >> $build/reports/3_place_stream_inputs.txt
+report_checks -path_delay max -to [get_ports {out_*}] -group_path_count 5 -digits 1 > $build/reports/3_place_result_outputs.txt
+report_checks -path_delay max -from [get_ports out_ready] -digits 1 >> $build/reports/3_place_result_outputs.txt
+report_design_area
+puts [format "place: setup WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+
+# Stream port slack
+set input_slack [get_property [lindex [find_timing_paths -from [get_ports {in_valid in_last in_data[*]}]] 0] slack]
+set ready_slack [get_property [lindex [find_timing_paths -to [get_ports in_ready]] 0] slack]
+set output_slack [get_property [lindex [find_timing_paths -to [get_ports {out_*}]] 0] slack]
+set out_ready_slack [get_property [lindex [find_timing_paths -from [get_ports out_ready]] 0] slack]
+puts [format "place: in_ slack %.1f ps, in_ready %.1f ps, out_ slack %.1f ps, out_ready %.1f ps" \
+    $input_slack $ready_slack $output_slack $out_ready_slack]
+
+# Density of the spine
+set spine_area [expr {double([$die xMax] - [$die xMin]) * ($spine_top - $spine_bottom)}]
+set spine_cells 0.0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![[$inst getMaster] isBlock] && $centre > $spine_bottom && $centre < $spine_top} {
+        set spine_cells [expr {$spine_cells + double([$box getDX]) * [$box getDY]}]
+    }
+}
+puts [format "place: spine density %.1f%%" [expr {100 * $spine_cells / $spine_area}]]
+
+save_stage $build/3_place

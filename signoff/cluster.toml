@@ -1,0 +1,69 @@
+# Cluster top
+
+include = "signoff/cluster.limits.toml"
+design = "designs/cluster.json"
+
+[files]
+synth = "build/cluster/1_synth.v"
+def = "build/cluster/6_final.def"
+gds = "build/cluster/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cluster_shift.sdc"]
+
+# Hardened tile, placed eight times
+[[macro]]
+name = "npu_tile"
+lef = "build/tile/tile.lef"
+gds = "build/tile/6_final.gds"
+lib = { slow = "build/tile/views/npu_tile_SS.lib", typical = "build/tile/views/npu_tile_TT.lib", fast = "build/tile/views/npu_tile_FF.lib" }
+
+# SRAMs inside the tile
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# Scan port budgets in functional mode
+# The chains shift only in shift mode, and their ports keep the shift mode's share of the period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_safety_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and enter a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_collector.record_request*", "u_reporter.record_acknowledge*"]
+reason = "request and acknowledge of the error record handshake between clk_core and clk_safety"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_collector.record[*]*"]
+reason = "the record is held stable until acknowledged, and the reporter captures it through a clock gate enabled from the synchronized request"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's two chains are stitched after global placement, and the RTL ties their outputs low"
