@@ -1,0 +1,59 @@
+# Tile constraints, functional mode
+
+# Core clock
+set period 888.8
+create_clock -name clk_core -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# Scan held off
+# Functional paths only: the shift mode times the chains with scan_en high.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# SRAM views are typical only
+# Their delays get twice the derate of the cells, since no slow or fast view exists.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+
+# Port drive and load
+# The timing views of the tile are written without the driver, because the cluster times the cell that
+# really drives each pin and would otherwise count it twice.
+if {![info exists ::writing_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Port delays from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set port_budget 356
+
+# Input link
+set_input_delay {*}$outside -max $port_budget [get_ports {link_valid link_data[*] link_last link_abort}]
+set_input_delay {*}$outside -min 0 [get_ports {link_valid link_data[*] link_last link_abort}]
+set_output_delay {*}$outside -max $port_budget [get_ports link_ready]
+set_output_delay {*}$outside -min 0 [get_ports link_ready]
+
+# Result link
+set_input_delay {*}$outside -max $port_budget [get_ports result_ready]
+set_input_delay {*}$outside -min 0 [get_ports result_ready]
+set_output_delay {*}$outside -max $port_budget [get_ports {result_valid result_data[*] result_keep result_last}]
+set_output_delay {*}$outside -min 0 [get_ports {result_valid result_data[*] result_keep result_last}]
+
+# Status events
+set_output_delay {*}$outside -max $port_budget [get_ports {status_valid status_sequence[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {status_valid status_sequence[*]}]
+
+# Reset from the spine register
+set_input_delay {*}$outside -max $port_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan ports
+set_input_delay {*}$outside -max $port_budget [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

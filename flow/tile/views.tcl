@@ -1,0 +1,16 @@
+# Tile timing views
+
+set corner $::env(CORNER)
+set stage views
+set start 3_place
+set writing_views 1
+source flow/tile/setup.tcl
+file mkdir $build/views
+
+# Nominal delays of the corner
+# The cluster derates every instance, the tile's included, so the view must not carry derates of its own.
+unset_timing_derate
+estimate_parasitics -placement
+
+write_timing_model -library_name npu_tile_$corner -cell_name npu_tile $build/views/npu_tile_$corner.lib
+puts "views: wrote $build/views/npu_tile_$corner.lib"

@@ -1,0 +1,54 @@
+# Tile partition
+
+include = "signoff/tile.limits.toml"
+design = "designs/tile.json"
+
+[files]
+synth = "build/tile/1_synth.v"
+def = "build/tile/6_final.def"
+gds = "build/tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tile_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# Port budgets
+# The spine registers every link next to the tile, so 40% of the period is left to each side.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and the RTL ties scan_out low"
