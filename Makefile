@@ -7,7 +7,7 @@ export THREADS
 
 include tools/tools.mk
 
-.PHONY: all ci synth-tile floorplan-tile place-tile views-tile ci-place equivalence-tile check-floorplan early bench FORCE
+.PHONY: all ci synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile ci-place equivalence-tile check-floorplan early bench FORCE
 all: place-tile
 
 # Checks of every landing
@@ -67,8 +67,43 @@ $(TILE)/3_place.odb: $(TILE)/3_place.stamp
 
 place-tile: $(TILE)/3_place.odb
 
+# Tile clock tree, early SRAM clocks and repair at both corners
+$(TILE)/4_cts.stamp: $(TILE)/3_place.odb FORCE
+	$(call stamp,$(TILE)/3_place.stamp flow/tile/clock.tcl $(TILE_SETUP) constraints/tile_shift.sdc $(wildcard tools/hooks/clock*.tcl),FLAVOURS=$(TILE_FLAVOURS))
+
+$(TILE)/4_cts.odb: $(TILE)/4_cts.stamp
+	$(tile_layout) -log $(TILE)/4_cts.log flow/tile/clock.tcl > /dev/null \
+		|| { tail -20 $(TILE)/4_cts.log; exit 1; }
+	@grep -h "^clock:" $(TILE)/4_cts.log
+
+cts-tile: $(TILE)/4_cts.odb
+
+# Tile global and detailed routing
+$(TILE)/5_route.stamp: $(TILE)/4_cts.odb FORCE
+	$(call stamp,$(TILE)/4_cts.stamp flow/tile/route.tcl $(TILE_SETUP) constraints/tile_shift.sdc,FLAVOURS=$(TILE_FLAVOURS))
+
+$(TILE)/5_route.odb: $(TILE)/5_route.stamp
+	$(tile_layout) -log $(TILE)/5_route.log flow/tile/route.tcl > /dev/null \
+		|| { tail -20 $(TILE)/5_route.log; exit 1; }
+	@grep -h "^route:" $(TILE)/5_route.log
+
+route-tile: $(TILE)/5_route.odb
+
+# Tile fill, final database, GDS and abstract
+$(TILE)/6_final.stamp: $(TILE)/5_route.odb FORCE
+	$(call stamp,$(TILE)/5_route.stamp flow/tile/finish.tcl $(TILE_SETUP),FLAVOURS=$(TILE_FLAVOURS))
+
+$(TILE)/6_final.odb: $(TILE)/6_final.stamp
+	$(tile_layout) -log $(TILE)/6_final.log flow/tile/finish.tcl > /dev/null \
+		|| { tail -20 $(TILE)/6_final.log; exit 1; }
+	@grep -h "^finish:\|^gds:" $(TILE)/6_final.log
+
+$(TILE)/6_final.def $(TILE)/6_final.gds $(TILE)/6_final.spef: $(TILE)/6_final.odb ;
+
+final-tile: $(TILE)/6_final.odb
+
 # Tile timing views, one session a corner
-$(TILE)/views/npu_tile_%.lib: $(TILE)/3_place.odb flow/tile/views.tcl
+$(TILE)/views/npu_tile_%.lib: $(TILE)/6_final.odb flow/tile/views.tcl
 	CORNER=$* $(tile_layout) -log $(TILE)/views_$*.log flow/tile/views.tcl > /dev/null \
 		|| { tail -20 $(TILE)/views_$*.log; exit 1; }
 
@@ -102,3 +137,4 @@ bench:
 FORCE:
 
 -include flow/cluster.mk
+-include check/checks.mk
