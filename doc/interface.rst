@@ -263,7 +263,8 @@ are not valid, so you must send ``PARAMS`` and ``WEIGHTS`` before the first
 activation SRAM, and the layer tile that it holds runs with exactly that
 saved set, whatever ``PARAMS`` packets follow. ``WEIGHTS`` and
 ``CHECK_WEIGHT`` rotate the words written to SRAM B by the pass 2 copy's R at
-the time of writing.
+the time of writing: in pass 2, lane ``l`` computes output channel
+``(l + R) mod LANES``, and the realignment rotates the results back.
 
 You load a layer as one ``PARAMS`` packet, then its ``WEIGHTS`` packet,
 then its ``ACTIVATIONS`` packets. A ``PARAMS`` packet that changes K or R
@@ -438,6 +439,14 @@ from a register in the spine, so all tiles leave reset in the same cycle.
    * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - in, in, out
      - Scan enable and the tile's two chains. The RTL ties ``scan_out`` low; the chains are stitched in the layout.
+
+Inside the tile, ``link_ready`` and ``result_valid`` are low at every clock
+edge at which ``rst_n`` was sampled low at one of the two edges before, and
+``status_valid`` is low at every edge at which ``rst_n`` was sampled low two
+edges before. ``result_keep`` and ``result_last`` are 0 from the end of a
+reset until the first result transfer, and carry meaning only while
+``result_valid`` is high. The same holds for ``out_keep``, ``out_last`` and
+``out_row`` of the cluster against ``out_valid``.
 
 A tile packet of type ``PARAMS`` or ``CHECK_PARAMS`` with a field out of
 range cannot reach a tile, because the top rejects it. A tile that receives

@@ -40,16 +40,26 @@ module egress (
   // Load the pin registers
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_load | ~logic_reset_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
+  // Clear the beat flags in reset so that no control output is unknown
+  always_ff @(posedge out_clk) begin
+    if (!logic_reset_n)
+      {out_row, out_last, out_keep} <= '0;
+    else if (skid_select)
+      {out_row, out_last, out_keep} <= skid_beat[264:256];
+    else
+      {out_row, out_last, out_keep} <= {beat_row, beat_last, beat_keep};
+  end
+
   always_ff @(posedge out_clk) begin
     if (skid_select)
-      {out_row, out_last, out_keep, out_data} <= skid_beat;
+      out_data <= skid_beat[255:0];
     else
-      {out_row, out_last, out_keep, out_data} <= {beat_row, beat_last, beat_keep, beat_data};
+      out_data <= beat_data;
   end
 
   // Hold a beat behind a stalled consumer
