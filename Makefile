@@ -138,3 +138,4 @@ FORCE:
 
 -include flow/cluster.mk
 -include check/checks.mk
+-include flow/pictures.mk
