@@ -2,15 +2,16 @@
 
 set corner $::env(CORNER)
 set stage views
-set start 3_place
+set start 6_final
 set writing_views 1
+set ::clock_tree_built 1
 source flow/tile/setup.tcl
 file mkdir $build/views
 
-# Nominal delays of the corner
+# Nominal delays of the corner on the extracted wires
 # The cluster derates every instance, the tile's included, so the view must not carry derates of its own.
 unset_timing_derate
-estimate_parasitics -placement
+read_spef $build/6_final.spef
 
 write_timing_model -library_name npu_tile_$corner -cell_name npu_tile $build/views/npu_tile_$corner.lib
 puts "views: wrote $build/views/npu_tile_$corner.lib"
