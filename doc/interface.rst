@@ -443,10 +443,12 @@ from a register in the spine, so all tiles leave reset in the same cycle.
 Inside the tile, ``link_ready`` and ``result_valid`` are low at every clock
 edge at which ``rst_n`` was sampled low at one of the two edges before, and
 ``status_valid`` is low at every edge at which ``rst_n`` was sampled low two
-edges before. ``result_keep`` and ``result_last`` are 0 from the end of a
-reset until the first result transfer, and carry meaning only while
-``result_valid`` is high. The same holds for ``out_keep``, ``out_last`` and
-``out_row`` of the cluster against ``out_valid``.
+edges before. ``result_keep`` and ``result_last`` are 0 at every edge at which
+``rst_n`` was sampled low at both of the two edges before, stay 0 until the first result
+transfer after the reset, and carry meaning only while ``result_valid`` is
+high. At the cluster, ``out_keep``, ``out_last`` and ``out_row`` are 0
+from the end of a core reset until the first result transfer, and carry
+meaning only while ``out_valid`` is high.
 
 A tile packet of type ``PARAMS`` or ``CHECK_PARAMS`` with a field out of
 range cannot reach a tile, because the top rejects it. A tile that receives
