@@ -72,7 +72,7 @@ Verdict lines of the run (notes left out)::
      - not measured
      - 0.81% on VDD, 0.91% on VSS (limit 1.0%)
    * - Mutants caught
-     - 28 of 30, 18 of 20 in control logic
+     - 30 of 30, 18 of 20 in control logic
      - 30 of 30, 20 of 20
 
 The IR drop and power figures rest on the SRAMs' typical-only views and on
