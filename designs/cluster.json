@@ -76,7 +76,8 @@
       "+test=reset_safety",
       "+test=reset_both",
       "+test=bounds"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/npu_cluster_model_pkg.sv",

@@ -153,7 +153,7 @@ The cluster has one register.
      - Function
    * - ``ERR_ENABLE[8:0]``
      - ``0x1FF``
-     - Bit ``s`` enables error source ``s`` (tiles 0 to 7, decoder 8). Events of a disabled source are neither counted nor reported.
+     - Bit ``s`` enables error source ``s`` (tiles 0 to 7, decoder 8). The enable applies when an event happens: events of a disabled source are neither counted nor reported, and counts collected before the source was disabled are still reported.
 
 Tile packets
 ------------
@@ -232,7 +232,8 @@ The top checks the following and treats any failure as a packet error:
 Packet errors and recovery
 --------------------------
 
-The decoder counts one event of source 8 for each packet error. What happens
+The decoder counts one event of source 8 for each packet error, however
+many of the checks a packet fails. What happens
 next depends on the beat at which the error is found:
 
 * On the header beat, nothing reaches a tile.
@@ -327,7 +328,8 @@ tile carries ``out_last`` for its column. A discarded layer tile is one
 transfer with ``out_last`` set and ``out_keep`` clear for its column, and
 no data.
 
-Each beat serves one row. The merge picks the row round robin among rows
+Each beat serves one row, and every beat has at least one bit of
+``out_keep`` or ``out_last`` set. The merge picks the row round robin among rows
 that have a pixel waiting, and puts in the beat every column of that row
 that has one. The order of pixels within one tile is kept. The order
 between tiles is free: beats of different rows and columns may interleave
@@ -375,7 +377,7 @@ Each reset can be asserted alone, at any time, with both clocks running.
      - Effect
    * - ``rst_core_n``
      - 16 ``clk_core`` cycles
-     - Clears the ingress, decoder, stations, merge, egress, error collector counts and flags, and every tile. ``in_ready`` and ``out_valid`` fall within 4 ``clk_core`` cycles of the assertion and stay low until at least 6 cycles after the release. Beats in flight are lost. SRAM contents are kept but no longer valid: weights must be loaded again.
+     - Clears the ingress, decoder, stations, merge, egress, error collector counts and flags, and every tile. ``in_ready`` and ``out_valid`` fall within 4 ``clk_core`` cycles of the assertion and stay low until at least 6 cycles after the release. Beats in flight are lost. SRAM contents are kept but no longer valid, and every tile's pending parameters return to their reset values, so parameters and weights must be loaded again.
    * - ``rst_safety_n``
      - 6 ``clk_safety`` cycles
      - Clears the error reporter. ``err_valid`` falls within 4 ``clk_safety`` cycles and stays low until at least 4 cycles after the release. A record that was presented and not accepted is presented again after the release.
