@@ -247,6 +247,9 @@ A long packet (no ``in_last`` on beat ``LENGTH``) is found on beat
 (``in_last`` before beat ``LENGTH``) is found on the beat with ``in_last``.
 In both cases the packet after it is decoded normally.
 
+A ``NOP`` or ``CONFIG`` packet, and a beat that the decoder drops, is
+accepted without waiting for any tile, even while a tile holds its link.
+
 After a core reset the decoder drops beats up to and including the first
 beat with ``in_last``, without an error event, because it cannot know
 whether the first beat it sees is a header. This is why the first packet
