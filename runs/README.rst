@@ -1,0 +1,107 @@
+Runs
+====
+
+Each row is a run that decided something. Setup figures are at the slow
+corner (SS) in functional mode, hold figures at the fast corner (FF). Up to
+detailed routing they are the layout tool's own, after that sign-off's. The
+layout pictures in this folder are drawn by ``make pictures`` from the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `Tile synthesis 1 <tile_synthesis_1.rst>`_
+     - synthesis, LANES = 8
+     - -54 ps (estimate, no repair)
+     - -1,596 ps
+     - not timed
+     -
+     -
+     - 19,815 cells, 8,206 um2 with macros
+   * - `Tile placement 1 <tile_place_1.rst>`_
+     - global and detailed placement
+     - +33.6 ps (ideal clock)
+     - 0
+     - not timed
+     -
+     -
+     - 20,844 cells, 55.5% of 15,866 um2
+   * - `Tile clock tree 1 <tile_clock_1.rst>`_
+     - clock tree and repair
+     - +34.6 ps
+     - 0
+     - +10.0 ps
+     -
+     -
+     - 22,980 cells, 57.1%
+   * - `Tile routing 1 <tile_route_1.rst>`_
+     - detailed route
+     - +41.3 ps
+     - 0
+     - +8.3 ps
+     - 0
+     - 715 router violations, then 0
+     - 23,695 cells
+   * - `Tile sign-off 1 <tile_signoff_1.rst>`_
+     - sign-off, OPEN
+     - +47.2 ps
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - 23,695 cells, 3,706 um2
+   * - `Tile sign-off 2 <tile_signoff_2.rst>`_
+     - sign-off, PASS
+     - +47.2 ps
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - 23,695 cells, 3,706 um2
+   * - `Cluster placement 1 <cluster_place_1.rst>`_
+     - global and detailed placement
+     - +146.0 ps (ideal clock)
+     - 0
+     - not timed
+     - 976 in a trial global route
+     -
+     - 14,334 cells, spine 14% full
+   * - `Cluster routing 1 <cluster_route_1.rst>`_
+     - global route
+     -
+     -
+     -
+     - 1 edge over
+     -
+     -
+   * - `Cluster routing 2 <cluster_route_2.rst>`_
+     - detailed route
+     - +38.0 ps
+     - 0
+     - +5.0 ps
+     - 0
+     -
+     -
+   * - `Cluster sign-off 1 <cluster_signoff_1.rst>`_
+     - timing checks only
+     - +112.9 ps
+     - 0
+     - +8.3 ps
+     -
+     -
+     -
+   * - `Cluster sign-off 2 <cluster_signoff_2.rst>`_
+     - every check but drc
+     -
+     -
+     -
+     -
+     - not run
+     -
