@@ -124,12 +124,12 @@ check-floorplan: $(TILE)/3_place.odb
 	$(PYTHON) check/floorplan $(TILE)/3_place.def --floorplan-log $(TILE)/2_floorplan.log
 
 # Early sign-off of the constraints and taps
-early: $(TILE)/3_place.odb $(if $(wildcard flow/cluster.mk),place-cluster)
+early: $(TILE)/3_place.odb $(if $(wildcard flow/cluster.mk),views-tile place-cluster)
 	signoff run -j $(THREADS) signoff/tile.toml --early $(TILE)/3_place.def
 	$(if $(wildcard flow/cluster.mk),signoff run -j $(THREADS) signoff/cluster.toml --early $(BUILD)/cluster/3_place.def)
 
 # Testbench runs on the RTL
-bench_checks := lock,design,bench
+bench_checks := lock,design,bench,mutants
 bench:
 	signoff run -j $(THREADS) signoff/tile.toml --only $(bench_checks)
 	$(if $(wildcard signoff/cluster.toml),signoff run -j $(THREADS) signoff/cluster.toml --only $(bench_checks))
@@ -139,3 +139,4 @@ FORCE:
 -include flow/cluster.mk
 -include check/checks.mk
 -include flow/pictures.mk
+-include eco/eco.mk
