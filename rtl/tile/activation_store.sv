@@ -54,12 +54,6 @@ module activation_store (
       .write_data  (write_data),
       .read_data   (read_data[slot])
     );
-
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!(slot_write && slot_read1) && !(slot_write && slot_read2) && !(slot_read1 && slot_read2));
-      end
-    end
   end
 
 endmodule

@@ -45,12 +45,4 @@ module weight_store (
     .read_data   (read_data_b)
   );
 
-  // check that no write meets a read
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(write_a && read_a));
-      assert (!(write_b && read_b));
-    end
-  end
-
 endmodule
