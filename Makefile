@@ -140,3 +140,21 @@ FORCE:
 -include check/checks.mk
 -include flow/pictures.mk
 -include eco/eco.mk
+
+# Sign-off of every level, ECO included, and the project's own checks on the final layouts
+# Each level's run writes build/signoff/NAME, whose extracted parasitics the flat timing reads.
+final_checks = CHECK_STAGE=6_final \
+	TIMING_TILE_SPEF_SS=$(BUILD)/signoff/tile/parasitics/SS.spef TIMING_TILE_SPEF_FF=$(BUILD)/signoff/tile/parasitics/FF.spef \
+	TIMING_CLUSTER_SPEF_SS=$(BUILD)/signoff/cluster/parasitics/SS.spef TIMING_CLUSTER_SPEF_FF=$(BUILD)/signoff/cluster/parasitics/FF.spef
+
+.PHONY: signoff
+signoff_levels := tile cluster $(if $(wildcard signoff/cluster_eco.toml),cluster_eco)
+signoff: views-tile finish-cluster $(if $(wildcard eco/eco.mk),eco-cluster)
+	@failed=""; \
+	for level in $(signoff_levels); do \
+		echo "signoff: $$level"; \
+		signoff run -j $(THREADS) signoff/$$level.toml || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) own-checks $(final_checks) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: every level and own check passed"
