@@ -1,6 +1,6 @@
 # Cluster flow
 
-.PHONY: synth-cluster floorplan-cluster place-cluster
+.PHONY: synth-cluster floorplan-cluster place-cluster clock-cluster route-cluster finish-cluster
 
 # Cluster settings
 CLUSTER := $(BUILD)/cluster
@@ -51,3 +51,44 @@ $(CLUSTER)/3_place.odb: $(CLUSTER)/3_place.stamp
 	@grep -h "^place:" $(CLUSTER)/3_place.log
 
 place-cluster: $(CLUSTER)/3_place.odb
+
+# Tile views of the later stages
+# The clock and routing stages repair hold at the fast corner too, and the finish merges the routed
+# tile's layout into the cluster's.
+TILE_FAST_LIBERTY ?= $(BUILD)/tile/views/npu_tile_FF.lib
+TILE_GDS ?= $(BUILD)/tile/6_final.gds
+CLUSTER_LATE_SETUP := $(flow_library) $(CLUSTER_SDC) $(TILE_LIBERTY) $(TILE_FAST_LIBERTY)
+cluster_late_layout = TILE_FAST_LIBERTY=$(TILE_FAST_LIBERTY) TILE_GDS=$(TILE_GDS) $(cluster_layout)
+
+# Cluster clock tree and its repair
+$(CLUSTER)/4_clock.stamp: $(CLUSTER)/3_place.odb FORCE
+	$(call stamp,$(CLUSTER)/3_place.stamp flow/cluster/clock.tcl $(CLUSTER_LATE_SETUP),FLAVOURS=$(CLUSTER_FLAVOURS))
+
+$(CLUSTER)/4_clock.odb: $(CLUSTER)/4_clock.stamp
+	$(cluster_late_layout) -log $(CLUSTER)/4_clock.log flow/cluster/clock.tcl > /dev/null \
+		|| { tail -20 $(CLUSTER)/4_clock.log; exit 1; }
+	@grep -h "^clock:" $(CLUSTER)/4_clock.log
+
+clock-cluster: $(CLUSTER)/4_clock.odb
+
+# Cluster global and detailed routing
+$(CLUSTER)/5_route.stamp: $(CLUSTER)/4_clock.odb FORCE
+	$(call stamp,$(CLUSTER)/4_clock.stamp flow/cluster/route.tcl $(wildcard $(FLOW_HOOKS)/cluster_route.tcl) $(CLUSTER_LATE_SETUP),FLAVOURS=$(CLUSTER_FLAVOURS))
+
+$(CLUSTER)/5_route.odb: $(CLUSTER)/5_route.stamp
+	$(cluster_late_layout) -log $(CLUSTER)/5_route.log flow/cluster/route.tcl > /dev/null \
+		|| { grep -h "^route:\|^check failed" $(CLUSTER)/5_route.log; tail -5 $(CLUSTER)/5_route.log; exit 1; }
+	@grep -h "^route:" $(CLUSTER)/5_route.log
+
+route-cluster: $(CLUSTER)/5_route.odb
+
+# Cluster fill, final database and GDS with the tiles merged
+$(CLUSTER)/6_final.stamp: $(CLUSTER)/5_route.odb $(TILE_GDS) FORCE
+	$(call stamp,$(CLUSTER)/5_route.stamp $(TILE_GDS) $(TILE_LEF) flow/cluster/finish.tcl $(flow_library),FLAVOURS=$(CLUSTER_FLAVOURS))
+
+$(CLUSTER)/6_final.gds: $(CLUSTER)/6_final.stamp
+	$(cluster_late_layout) -log $(CLUSTER)/6_final.log flow/cluster/finish.tcl > /dev/null \
+		|| { tail -20 $(CLUSTER)/6_final.log; exit 1; }
+	@grep -h "^finish:" $(CLUSTER)/6_final.log
+
+finish-cluster: $(CLUSTER)/6_final.gds
