@@ -129,7 +129,7 @@ early: $(TILE)/3_place.odb $(if $(wildcard flow/cluster.mk),views-tile place-clu
 	$(if $(wildcard flow/cluster.mk),signoff run -j $(THREADS) signoff/cluster.toml --early $(BUILD)/cluster/3_place.def)
 
 # Testbench runs on the RTL
-bench_checks := lock,design,bench,mutants
+bench_checks := lock,design,bench,coverage,mutants
 bench:
 	signoff run -j $(THREADS) signoff/tile.toml --only $(bench_checks)
 	$(if $(wildcard signoff/cluster.toml),signoff run -j $(THREADS) signoff/cluster.toml --only $(bench_checks))

@@ -651,22 +651,23 @@ The tile contains eight macros.
 Tile outline
 ^^^^^^^^^^^^
 
-.. note::
-
-   The outline below is the estimate that the floorplan starts from. It is
-   replaced by the outline derived from the first synthesis of the tile,
-   whose cell count and area are recorded in runs/.
-
 The tile is a 1:1.4 rectangle with its long edge facing the spine, sized for
-53% utilization at the start of placement, macros included. The estimate
-takes 27,000 cells at about 0.145 um2:
+53% utilization at the start of placement, macros included. The plan's
+estimate of 27,000 cells at about 0.145 um2 gave 111 x 156 um. The first
+synthesis at ``LANES = 8`` gave 2,977 um2 of standard cells (19,815 cells),
+which sets the outline:
 
-* standard cells 27,000 x 0.145 = 3,915 um2,
-* with the macros 3,915 + 5,337 = 9,252 um2,
-* core area 9,252 / 0.53 = 17,457 um2,
-* outline sqrt(17,457 x 1.4) = 156.3 um by 156.3 / 1.4 = 111.7 um.
+* with the macros 2,977 + 5,337 = 8,315 um2,
+* core area at 53%: 8,315 / 0.53 = 15,688 um2,
+* with a 2.16 um margin on each side and a 1:1.4 die,
+  (1.4 H - 4.32)(H - 4.32) = 15,688 gives H = 109.6 um,
+* H is rounded up to the 2.16 um row and macro grid, 110.16 um, and the
+  width is 1.4 x 110.16 = 154.224 um, which lies on the 0.432 um grid.
 
-The estimate is rounded to 111 x 156 um, where the same cells give 53.4%.
+The core is then 149.904 x 105.84 = 15,866 um2, and the tile starts at
+52.4% utilization. The next smaller grid step (108.0 x 151.2 um) would start
+at 54.6%, further from 53%. If the RTL grows, the outline must be derived
+again.
 
 Macro placement
 ^^^^^^^^^^^^^^^
@@ -907,3 +908,9 @@ table gives that order from south to north.
 
 The 267 pins fit the spine's 30 um even at two M4 tracks a pin (25.6 um).
 Both revisions ship.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 53ef3f8. An RTL change after it
+needs a reason from a report, a review or a failing test.
