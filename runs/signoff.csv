@@ -1,4 +1,18 @@
 name,figure,value
+cluster,bench_effective_gmacs,144.01
+cluster,cell_area_um2,4205.28
+cluster,core_area_um2,168316
+cluster,die_area_um2,176523
+cluster,excepted_endpoints,632
+cluster,exceptions,16
+cluster,hold_slack_ns,0.00828
+cluster,max_delays_ns,0.8888
+cluster,period_ns,0.8888
+cluster,power_mw,587.442
+cluster,setup_slack_ns,0.11289
+cluster,synth_cells,14336
+cluster,timed_endpoints,24800
+cluster,wire_length_um,417767
 tile,bench_effective_gmacs,18.002
 tile,bench_release_cycles,9
 tile,cell_area_um2,3705.51
