@@ -73,6 +73,14 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      - 976 in a trial global route
      -
      - 14,334 cells, spine 14% full
+   * - `Cluster clock tree 1 <cluster_clock_1.rst>`_
+     - clock tree and repair
+     - +22.0 ps (estimate)
+     - 0
+     - +10.0 ps
+     -
+     -
+     - 139,614 um2 with the tiles
    * - `Cluster routing 1 <cluster_route_1.rst>`_
      - global route
      -
@@ -105,3 +113,27 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      -
      - not run
      -
+   * - `Cluster sign-off 3 <cluster_signoff_3.rst>`_
+     - whole sign-off, FAIL (gatesim, ir)
+     - +112.9 ps
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - 29,599 cells, 4,205 um2, 83.4% with the tiles
+   * - `Cluster sign-off 4 <cluster_signoff_4.rst>`_
+     - gate-level runs only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `Tile sign-off 3 <tile_signoff_3.rst>`_
+     - sign-off, PASS
+     - +47.2 ps
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - 23,695 cells, 3,706 um2
