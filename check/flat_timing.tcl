@@ -31,19 +31,24 @@ if {[llength $tiles] != 8} {
     incr failed
 }
 
+# Parasitics of the top and of every tile copy
+read_spef $cluster_spef
+foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $tile_spef
+}
+
 # Functional constraints of the top
 # The tile's own constraints add twice the cell derate on the SRAMs, whose views are typical only.
+# Port budgets count from the mean clock arrival once the tree is built, so the constraints are read
+# with the parasitics in place and the tree taken as built.
+if {$::env(CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+}
 read_sdc constraints/cluster_func.sdc
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 if {$::env(CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
-}
-
-# Parasitics of the top and of every tile copy
-read_spef $cluster_spef
-foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $tile_spef
 }
 
 # Count the drivers without parasitics
