@@ -137,3 +137,11 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      - 0
      - 0
      - 23,695 cells, 3,706 um2
+   * - `Full sign-off 1 <signoff_all_1.rst>`_
+     - make signoff from a clean checkout
+     - +47.2 ps (tile), +112.9 ps (cluster)
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - as the runs above
