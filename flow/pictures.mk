@@ -17,3 +17,13 @@ runs/tile_place.png: flow/lib/picture.tcl | $(BUILD)/tile/3_place.def
 runs/cluster_place.png: flow/lib/picture.tcl | $(BUILD)/cluster/3_place.def
 	$(call picture,$(BUILD)/cluster/3_place.def,$(BUILD)/tile/tile.lef,0.7)
 	@rm -f runs/cluster_place.log
+
+pictures: runs/tile_final.png runs/cluster_final.png
+
+runs/tile_final.png: flow/lib/picture.tcl | $(BUILD)/tile/6_final.def
+	$(call picture,$(BUILD)/tile/6_final.def,,0.2)
+	@rm -f runs/tile_final.log
+
+runs/cluster_final.png: flow/lib/picture.tcl | $(BUILD)/cluster/6_final.def
+	$(call picture,$(BUILD)/cluster/6_final.def,$(BUILD)/tile/tile.lef,0.7)
+	@rm -f runs/cluster_final.log
