@@ -145,3 +145,11 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      - 0
      - 0
      - as the runs above
+   * - `Cluster ECO 1 <cluster_eco_1.rst>`_
+     - ECO routed, sign-off by groups
+     - +32.6 ps
+     - 0
+     - +4.2 ps
+     - 0
+     -
+     - 267 cells moved, 1,147 removed
