@@ -109,7 +109,7 @@ $(TILE)/6_final.def $(TILE)/6_final.gds $(TILE)/6_final.spef: $(TILE)/6_final.od
 final-tile: $(TILE)/6_final.odb
 
 # Tile timing views, one session a corner
-$(TILE)/views/npu_tile_%.lib: $(TILE)/6_final.odb $(TILE)/views/npu_tile.spef flow/tile/views.tcl
+$(TILE)/views/npu_tile_%.lib: $(TILE)/6_final.odb $(TILE)/views/npu_tile.spef flow/tile/views.tcl $(wildcard tools/hooks/timing_views.tcl)
 	CORNER=$* $(tile_layout) -log $(TILE)/views_$*.log flow/tile/views.tcl > /dev/null \
 		|| { tail -20 $(TILE)/views_$*.log; exit 1; }
 

@@ -58,7 +58,7 @@ $(1)/views/npu_cluster.lef: $(1)/views/npu_cluster.spef flow/cluster/handoff.tcl
 
 $(1)/views/npu_cluster.v $(1)/views/npu_cluster_func.sdc $(1)/views/npu_cluster_shift.sdc: $(1)/views/npu_cluster.lef ;
 
-$(1)/views/npu_cluster_%.lib: $(1)/views/npu_cluster.lef flow/cluster/views.tcl $(TILE_VIEWS)/npu_tile_%.lib
+$(1)/views/npu_cluster_%.lib: $(1)/views/npu_cluster.lef flow/cluster/views.tcl $(wildcard tools/hooks/timing_views.tcl) $(TILE_VIEWS)/npu_tile_%.lib
 	CORNER=$$* BUILD_DIR=$(1) FUNC_SDC=$(2) FLAVOURS='$(CLUSTER_FLAVOURS)' TILE_LIBERTY=$(TILE_LIBERTY) \
 		$$(LAYOUT) -log $(1)/views_$$*.log flow/cluster/views.tcl > /dev/null \
 		|| { tail -20 $(1)/views_$$*.log; exit 1; }

@@ -39,5 +39,9 @@ read_sdc $copy
 # The SoC derates every instance, the cluster included, so the view carries no derates of its own.
 unset_timing_derate
 
+# Delays as sign-off's timer gives them
+# The hook has the inputs of a gate that carry one signal timed one by one, as in sign-off's timer.
+run_hook timing_views
+
 write_timing_model -library_name npu_cluster_$corner -cell_name npu_cluster $views/npu_cluster_$corner.lib
 puts "views: wrote $views/npu_cluster_$corner.lib"

@@ -15,5 +15,9 @@ file mkdir $build/views
 unset_timing_derate
 read_spef $build/views/npu_tile.spef
 
+# Delays as sign-off's timer gives them
+# The hook has the inputs of a gate that carry one signal timed one by one, as in sign-off's timer.
+run_hook timing_views
+
 write_timing_model -library_name npu_tile_$corner -cell_name npu_tile $build/views/npu_tile_$corner.lib
 puts "views: wrote $build/views/npu_tile_$corner.lib"
