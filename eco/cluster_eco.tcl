@@ -403,9 +403,10 @@ require {[llength $offending] == 0} "every changed cell a buffer or inverter off
 
 # Write the frozen exceptions of sign-off
 # make compares this file with the committed copy, so the names are sorted and the header names no build folder.
+# Added cells are counted above but not listed: the ECO adds no flop, so an added buffer changes no start
+# cell, its place or the clock tree, and sign-off fails an exception that matches no change.
 set listed [dict create \
     removed [dict get $changes removed] \
-    added [dict get $changes added] \
     resized [dict get $changes resized] \
     moved $moved_only]
 set toml [open $build/cluster_eco_frozen.toml w]
