@@ -126,6 +126,40 @@ foreach {chain flops} [list 16 $rest 17 $safety_flops] {
     stitch_scan_chain scan_in\[$chain\] scan_out\[$chain\] [concat $outward $inward] *first_stage*
 }
 
+# Buffer each data input at its pin
+# A timing view models an input as a lumped pin capacitance, so the wire from the pin to the first cell
+# drops out of the driver's delay and slew. With the stream inputs' first cells 36 um from their pins on
+# the median and up to 63 um, the cluster's view gave in_data[56] 5.8 ps less setup slack and 5.9 ps
+# more hold slack than its netlist at SS. A buffer next to each pin keeps that wire a stub. The
+# buffers and the pins' nets are kept from repair, so that hold buffers go in behind them, and so that
+# out_ready keeps the single buffer that the later revision moves to the east edge with its pin. That
+# pin stands over the north-east tile, so its buffer lands in the free strip east of the tile.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+set port_buffers {}
+set port_nets {}
+foreach port [get_ports {in_valid in_last in_data[*] out_ready err_ready}] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    set plain [string map {[ _ ] {}} $name]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_[flavour_tag [lindex $flavours 0]] \
+        -buffer_name ${plain}_pin -net_name ${plain}_from_pin
+    # The tool appends a number to the buffer's name, so the buffer is found as the pin's only load.
+    set loads [[$bterm getNet] getITerms]
+    require {[llength $loads] == 1} "$name drives only its new buffer"
+    set buffer [[lindex $loads 0] getInst]
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $row_height / 2, [$core yMin]), [$core yMax] - $row_height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers [$buffer getName]
+    lappend port_nets [[$bterm getNet] getName]
+}
+set_dont_touch [get_cells $port_buffers]
+set_dont_touch [get_nets $port_nets]
+puts "place: buffered [llength $port_buffers] inputs at their pins"
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design
