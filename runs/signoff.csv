@@ -1,32 +1,32 @@
 name,figure,value
 cluster,bench_effective_gmacs,144.01
-cluster,cell_area_um2,3820.86
+cluster,cell_area_um2,3927.04
 cluster,core_area_um2,168316
 cluster,die_area_um2,176523
 cluster,excepted_endpoints,632
 cluster,exceptions,16
-cluster,hold_slack_ns,0.009134
+cluster,hold_slack_ns,0.009721
 cluster,max_delays_ns,0.8888
 cluster,period_ns,0.8888
-cluster,power_mw,585.507
-cluster,setup_slack_ns,0.135665
+cluster,power_mw,585.66
+cluster,setup_slack_ns,0.105588
 cluster,synth_cells,14336
 cluster,timed_endpoints,24800
-cluster,wire_length_um,408274
+cluster,wire_length_um,408063
 cluster_eco,bench_effective_gmacs,144.01
-cluster_eco,cell_area_um2,3708.63
+cluster_eco,cell_area_um2,3770.52
 cluster_eco,core_area_um2,168316
 cluster_eco,die_area_um2,176523
 cluster_eco,excepted_endpoints,632
 cluster_eco,exceptions,16
-cluster_eco,hold_slack_ns,0.009511
+cluster_eco,hold_slack_ns,0.009721
 cluster_eco,max_delays_ns,0.8888
 cluster_eco,period_ns,0.8888
-cluster_eco,power_mw,585.296
-cluster_eco,setup_slack_ns,0.057687
+cluster_eco,power_mw,585.399
+cluster_eco,setup_slack_ns,0.037433
 cluster_eco,synth_cells,14336
 cluster_eco,timed_endpoints,24800
-cluster_eco,wire_length_um,365697
+cluster_eco,wire_length_um,365978
 tile,bench_effective_gmacs,18.002
 tile,bench_release_cycles,9
 tile,cell_area_um2,3585.02
