@@ -39,7 +39,9 @@ parasitics, since the cluster's netlist places the tile eight times.
      - ``npu_cluster.lef``
    * - Liberty
      - Timing of the ports, with the clock insertion delay in the arcs,
-       written one corner a session, without derates or port drivers
+       written one corner a session, without derates or port drivers, and
+       with two inputs of one gate on one net timed one by one, as
+       OpenSTA times them
      - ``npu_cluster_SS.lib``, ``_TT``, ``_FF``
    * - Netlist
      - The routed Verilog netlist, fill, tap and decap cells included
@@ -120,11 +122,11 @@ spreads east and west from there. The table gives the mean insertion delay
 from each clock pin to the registers, and the port skew, which is the
 farthest that a register on a stream or error port lies from that mean
 arrival. The port budgets count from the mean arrival. The tiles' clock
-pins are reached earlier by their own trees' insertion delay (193.9 ps at
+pins are reached earlier by their own trees' insertion delay (193.7 ps at
 SS), so the tile registers line up with the spine's. The worst clock slew
-at a register is 27.4 ps at TT. The figures are those of the base
-revision's whole sign-off run (cluster sign-off 6), and the ECO revision
-keeps the same tree (429.0 ps at SS). The Liberty views carry the insertion
+at a register is 38.6 ps at TT. The figures are those of the base
+revision's whole sign-off run (cluster sign-off 7), and the ECO revision
+keeps the same tree (420.6 ps at SS). The Liberty views carry the insertion
 delay in their arcs.
 
 .. list-table::
@@ -137,20 +139,20 @@ delay in their arcs.
      - ``clk_safety`` latency
      - ``clk_safety`` port skew
    * - SS
-     - 429.1 ps
-     - 18.0 ps
-     - 135.8 ps
-     - 1.8 ps
+     - 420.8 ps
+     - 19.0 ps
+     - 114.1 ps
+     - 1.4 ps
    * - TT
-     - 323.0 ps
-     - 18.2 ps
-     - 102.2 ps
-     - 0.5 ps
+     - 317.2 ps
+     - 20.5 ps
+     - 85.1 ps
+     - 2.8 ps
    * - FF
-     - 262.9 ps
-     - 18.3 ps
-     - 83.3 ps
-     - 2.3 ps
+     - 258.8 ps
+     - 22.0 ps
+     - 69.0 ps
+     - 4.2 ps
 
 Resets
 ------
@@ -210,8 +212,14 @@ clock arrival at the cluster's port registers, and assume a
      - 2.5 ns
 
 The cluster meets them at SS, 0.63 V, 100 C with 5% OCV, and meets hold
-also at FF. Every ``in_`` input goes straight into a flop, and every
-``out_`` and ``err_`` output comes straight from one.
+also at FF. Every data input, ``out_ready`` and ``err_ready`` included,
+meets a ``BUFx4_ASAP7_75t_L`` next to its pin (1.9 um away on the median,
+21.4 um at most on the west edge, 34.3 um for ``out_ready`` of the base
+revision, whose pin lies over the north-east tile), so the pin capacitance
+of the Liberty views is that buffer's input and a short wire. Behind the
+buffer each ``in_`` input reaches a flop through buffers alone, and
+``in_valid`` also through the gate of its flop's enable and reset; every
+``out_`` and ``err_`` output comes straight from a flop.
 
 Error interface
 ---------------
@@ -273,13 +281,14 @@ differs from the base revision in two ways:
 
 The outline, the other pins, the clocks, the resets and the scan chains are
 the same in both revisions. On the current base the ECO moves 267 cells and
-removes 976, 1,243 of the 1,500 that it may change.
+removes 1,132, 1,399 of the 1,500 that it may change.
 
 The table gives the worst slack of each stream port group at SS and its
 hold at FF, as the layout tool times the final databases with sign-off's
 parasitics (``make eco-ports``). Sign-off's whole runs give the worst setup
-slack of each revision, +135.7 ps for the base and +57.7 ps for the ECO
-revision, on the ``in_`` paths of the ECO revision at its 462 ps budget.
+slack of each revision, +105.6 ps for the base and +37.4 ps for the ECO
+revision, both on the path from ``out_ready`` to a clock gate's enable
+(cluster sign-off 7).
 
 .. list-table::
    :header-rows: 1
@@ -291,25 +300,25 @@ revision, on the ``in_`` paths of the ECO revision at its 462 ps budget.
      - ``out_``
      - ``out_ready``
    * - Base, setup at SS (356 ps)
-     - 164.9 ps
-     - 248.0 ps
-     - 158.0 ps
-     - 136.9 ps
+     - 175.0 ps
+     - 210.4 ps
+     - 162.1 ps
+     - 105.7 ps
    * - Base, hold at FF
-     - 9.1 ps
-     - 80.0 ps
-     - 66.3 ps
-     - 44.8 ps
+     - 19.1 ps
+     - 65.3 ps
+     - 83.9 ps
+     - 48.3 ps
    * - ECO, setup at SS (462 ps in, 445 ps out)
-     - 58.6 ps
-     - 141.6 ps
-     - 192.7 ps
-     - 79.8 ps
+     - 69.0 ps
+     - 104.0 ps
+     - 206.5 ps
+     - 35.8 ps
    * - ECO, hold at FF
-     - 9.2 ps
-     - 56.9 ps
-     - 8.6 ps
-     - 24.2 ps
+     - 18.9 ps
+     - 65.3 ps
+     - 18.6 ps
+     - 39.0 ps
 
 Power
 -----
@@ -331,8 +340,9 @@ connection from you.
 The static IR-drop limit of 2% per rail is counted from the cluster's
 supply pins, 1.0% in the cluster grid and 1.0% inside a tile, so your grid
 above those pins must stay within the SoC's own share on top of these. Each
-of the 64 SRAM macros is assumed to draw 3 mW. The cluster draws about
-588 mW on its workload at TT, 580 mW of it in the eight tiles. The drop and
+of the 64 SRAM macros is assumed to draw 3 mW. The cluster draws 585.7 mW
+on its workload at TT, 579.0 mW of it in the eight tiles, and its grid
+drops 0.298% (cluster sign-off 7). The drop and
 the power of the whole cluster are measured by the power and drop checks of
 sign-off, with the activity of the cluster's workload run, and are recorded
 in runs/.
@@ -351,5 +361,3 @@ What is estimated or unchecked
   judged either.
 * The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
   cells' pins, and the tiles are traced to their pins, not inside.
-* The tile's timing views give hold at ``rst_n`` 5.7 ps more pessimistic
-  than its netlist at SS, which is outside the read-back's 5 ps tolerance.

@@ -233,3 +233,27 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      - 0
      - 0
      - SIGNOFF PASS at every level; views read-back fails at one tile port
+   * - `Hand-off views 2 <views_2.rst>`_
+     - tile views timed as sign-off times them, cluster inputs buffered at their pins
+     - +52.0, +105.6, +37.4 ps read back
+     - 0
+     - +10.2, +9.7, +9.7 ps read back
+     - 0
+     - 0
+     - every set read back, worst port 2.81 ps
+   * - `Cluster ECO 3 <cluster_eco_3.rst>`_
+     - ECO routed on the rebuilt bases, then whole sign-off (cluster sign-off 7)
+     - +37.4 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 0
+     - 267 cells moved, 1,132 removed
+   * - `Cluster sign-off 7 <cluster_signoff_7.rst>`_
+     - sign-off of every level, base and ECO PASS, own checks and views PASS
+     - +105.6 ps (base), +37.4 ps (ECO)
+     - 0
+     - +9.7 ps, +9.7 ps
+     - 0
+     - 0
+     - IR 0.298%, 26,348 and 25,216 placed cells
