@@ -954,7 +954,11 @@ in both directions. ``in_ready`` has the input stream's 356 ps and
 ``out_ready`` the result stream's. The port delays are counted from the
 mean clock arrival at the port registers. The ``in_`` inputs go straight
 into flops and ``in_ready`` comes straight from one, and the ``out_`` and
-``err_`` ports are built the same way.
+``err_`` ports are built the same way. In the layout each data input,
+``out_ready`` and ``err_ready`` included, first meets a BUFx4 next to its
+pin, which repair keeps, so that the timing view's lumped pin capacitance
+stands for the pin's whole load: with the first cells up to 63 um from
+their pins, the view missed its netlist's slack by 5.9 ps.
 
 The tile's inputs carry a minimum delay of 3 ps in ``func``, counted from the
 mean clock arrival at the tile's registers. Every tile input is driven by a
