@@ -257,3 +257,11 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      - 0
      - 0
      - IR 0.298%, 26,348 and 25,216 placed cells
+   * - `Release 2 <release_2.rst>`_
+     - release 1.1, make signoff from a clean checkout, release bars
+     - +52.0, +105.6, +37.4 ps
+     - 0
+     - +10.2, +9.7, +9.7 ps
+     - 0
+     - 0
+     - SIGNOFF PASS at every level; own checks and views read-back PASS
