@@ -603,7 +603,8 @@ ports carry the 100 MHz shift clock.
 
 Scan is full scan with one clock per chain. Every register, the reset
 synchronizers included, is a plain flop with a synchronous reset, and every
-flop is on a chain. A tile has two chains and the top two, 18 in all. No
+flop is on a chain. Only the spare flops (see `Spare cells`_) stay off the
+chains. A tile has two chains and the top two, 18 in all. No
 chain ends on the first stage of a synchronizer. The RTL ties ``scan_out``
 low, and the flops are swapped for scan flops after the floorplan and
 stitched by location after the first global placement.
@@ -849,6 +850,96 @@ The cluster's M7 supply straps are therefore groups of minimum-width wires
 on free tracks. A group over eight track triples (1.536 um) holds 16 wires,
 0.512 um of metal, about as much as one 0.544 um strap that would have
 covered reserved tracks. The strap groups feed the tiles' M6 supply pins.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold groups of spare cells, so that a logic fix found after the
+base layers are made can be wired in metal alone. The flow adds them after
+the first global placement, in the rows' free space, and the RTL does not
+contain them. Every group holds the same cells.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Cell (LVT)
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx2``
+     - 2 each
+     - Any small function, an inversion or a gated enable
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - A two-way select or a term added to an enable
+   * - ``XOR2x1``
+     - 1
+     - A parity or compare bit
+   * - ``BUFx4``
+     - 1
+     - A long or heavy net, a hold fix
+   * - ``SDFHx1``
+     - 1
+     - A register, with scan
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - The tie-low drives every input of the group; the tie-high is a spare
+       constant
+
+A group is 13 cells and about 5.5 um of one row. Every input is tied to the
+group's tie-low and every output is left open. The gates, the ties and the
+tie net are kept from repair, resizing and removal, and after legalization
+every spare is fixed in place. The spare flop's clock pin is on the level's
+core clock, for two reasons. An unclocked register fails the constraint
+check, and a fix that takes the flop then needs no new clock wire. The flop
+carries no dont_touch, since the clock tree builder stops on a kept flop.
+Its data and scan inputs are tied, so it has no timing path to repair. Spare
+flops stay off the scan chains until a fix takes one.
+
+The groups are spread so that a standard cell of either level lies within
+about 25 um of a group, so that the wire of a one-gate fix stays short
+enough to need no repeater.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 14 12 54 20
+
+   * - Level
+     - Groups
+     - Places
+     - Share of cells
+   * - Tile
+     - 18
+     - Two columns of four in each half, at a quarter and three quarters
+       of the width between the weight SRAM and the result buffer pair, and
+       at an eighth, three eighths, five eighths and seven eighths of the
+       core's height. One more above each result buffer pair, 2 um from its
+       inner edge and 4 um above it, at a top corner of the centre column.
+     - 234 of about 22,400, 1.0%
+   * - Cluster
+     - 27
+     - Eighteen on the spine's centre line at a pitch of an eighteenth of the
+       die's width. Three in each of the channels that hold top logic: the
+       channel of the error interface below the spine, the channel of the
+       clock trunk above it, and the strip east of the north-east tile,
+       where the base revision's result outputs leave. These stand at a
+       sixth, a half and five sixths of the channel's height.
+     - 351 of about 26,300, 1.3%
+
+The tile's centre column holds no group, because the realignment network and
+the result buffers already crowd its routing. The column is walled by the
+result buffer pairs at its sides and the activation SRAMs above it, so its
+middle lies up to about 39 um from the nearest group, and a fix there takes
+the longer wire. The cluster's groups are 37 um apart on the spine, which is
+30 um tall, so a spine cell is at most about 24 um from a group. A spare
+that stands in the egress region joins that region, since legalization
+keeps other cells out of it. The ECO revision keeps every spare where the
+base has it.
+
+A group spreads over 5.5 um of a row, so the spare of a given kind can lie
+up to 2.75 um beyond the group's centre. The spare check therefore holds the
+distance from any cell outside the tile's centre column to the nearest spare
+of each kind to 27.75 um.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -126,6 +126,67 @@ foreach {chain flops} [list 16 $rest 17 $safety_flops] {
     stitch_scan_chain scan_in\[$chain\] scan_out\[$chain\] [concat $outward $inward] *first_stage*
 }
 
+# Spare groups along the spine and in the channels that hold top logic
+# Eighteen groups stand on the spine's centre line at an even pitch. Three each stand in the channel of
+# the error interface below the spine, in the channel of the clock trunk above it, and in the strip east
+# of the north-east tile, where the result outputs of the base revision leave.
+set core [$block getCoreArea]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2.0 / $dbu}]
+set die_width [expr {[$die dx] / double($dbu)}]
+set spare_points {}
+for {set index 0} {$index < 18} {incr index} {
+    lappend spare_points [list [expr {$die_width * ($index + 0.5) / 18}] $spine_middle]
+}
+
+# Middle of the channel between the tiles of one row on either side of a pin
+proc channel_middle {pin orient} {
+    set block [ord::get_db_block]
+    set box [[$block findBTerm $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set west [[$block getCoreArea] xMin]
+    set east [[$block getCoreArea] xMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "npu_tile" && [$inst getOrient] eq $orient} {
+            set tile [$inst getBBox]
+            if {[$tile xMax] <= $x} {
+                set west [expr {max($west, [$tile xMax])}]
+            } elseif {[$tile xMin] >= $x} {
+                set east [expr {min($east, [$tile xMin])}]
+            }
+        }
+    }
+    expr {($west + $east) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+set error_channel [channel_middle clk_safety MX]
+foreach share {0.1667 0.5 0.8333} {
+    lappend spare_points [list $error_channel [expr {([$core yMin] + $share * ($spine_bottom - [$core yMin])) / $dbu}]]
+}
+set clock_channel [channel_middle clk_core R0]
+foreach share {0.1667 0.5 0.8333} {
+    lappend spare_points [list $clock_channel [expr {($spine_top + $share * ([$core yMax] - $spine_top)) / $dbu}]]
+}
+set north_east_edge [$core xMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "npu_tile" && [$inst getOrient] eq "R0"} {
+        set north_east_edge [expr {max($north_east_edge, [[$inst getBBox] xMax])}]
+    }
+}
+set margin_x [expr {($north_east_edge + [$core xMax]) / 2.0 / $dbu}]
+foreach share {0.1667 0.5 0.8333} {
+    lappend spare_points [list $margin_x [expr {($spine_top + $share * ([$core yMax] - $spine_top)) / $dbu}]]
+}
+add_spare_groups $spare_points [lindex $flavours 0] [[[$block findBTerm clk_core] getNet] getName]
+
+# Keep the spares that stand in the egress region inside it
+# Legalization keeps cells that are not members out of a region, which would split the group there.
+foreach inst [$block getInsts] {
+    set location [$inst getLocation]
+    if {[string match spare_* [$inst getName]] && [lindex $location 0] >= $egress_west
+            && [lindex $location 1] >= $spine_bottom && [lindex $location 1] < $spine_top} {
+        $egress addInst $inst
+    }
+}
+
 # Buffer each data input at its pin
 # A timing view models an input as a lumped pin capacitance, so the wire from the pin to the first cell
 # drops out of the driver's delay and slew. With the stream inputs' first cells 36 um from their pins on
@@ -135,7 +196,6 @@ foreach {chain flops} [list 16 $rest 17 $safety_flops] {
 # out_ready keeps the single buffer that the later revision moves to the east edge with its pin. That
 # pin stands over the north-east tile, so its buffer lands in the free strip east of the tile.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set core [$block getCoreArea]
 set port_buffers {}
 set port_nets {}
 foreach port [get_ports {in_valid in_last in_data[*] out_ready err_ready}] {
@@ -180,6 +240,7 @@ read_sdc constraints/cluster_func.sdc
 # Legal placement
 detailed_placement
 check_placement
+fix_spares
 run_hook place
 
 # Check the egress registers against the east edge

@@ -4,6 +4,7 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 
 set build $::env(BUILD_DIR)
 set flavours [expr {[info exists ::env(FLAVOURS)] ? $::env(FLAVOURS) : "LVT"}]

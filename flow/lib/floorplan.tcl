@@ -11,6 +11,13 @@ proc find_macros {master {pattern *}} {
     return [lsort -dictionary $found]
 }
 
+# Box of an instance as {x0 y0 x1 y1} in microns
+proc instance_box_um {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$edge / double($dbu)} }
+}
+
 # Round down or up to a grid in microns
 proc snap {value grid} {
     expr {floor($value / $grid + 1e-6) * $grid}

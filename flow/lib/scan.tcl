@@ -40,10 +40,11 @@ proc swap_scan_flops {scan_enable} {
 }
 
 # Scan flops of the design with their centres, as {name x y}
+# Spare flops stay off the chains, with every input tied, until a fix takes one.
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             set box [$inst getBBox]
             lappend flops [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }

@@ -16,6 +16,32 @@ set half [expr {[llength $flops] / 2}]
 stitch_scan_chain scan_in[0] scan_out[0] [order_by_location [lrange $flops 0 [expr {$half - 1}]] 10.0]
 stitch_scan_chain scan_in[1] scan_out[1] [order_by_location [lrange $flops $half end] 10.0]
 
+# Spare groups in the free rows of the two halves and beside the centre column
+# Each half gets two columns of four groups between its weight SRAM and its result buffer pair, and a
+# group stands above each buffer pair at the column's top corners. The centre column itself holds none,
+# because the realignment network and the result buffers already crowd its routing.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+lassign [instance_box_um [find_macros fakeram_256x128 weights.memory_a.*]] - - weight_a_east
+lassign [instance_box_um [find_macros fakeram_256x128 weights.memory_b.*]] weight_b_west
+lassign [find_macros fakeregfile_128x64 buffers.*] - buffer_west - buffer_east
+lassign [instance_box_um $buffer_west] buffer_west_west - buffer_west_east buffer_top
+lassign [instance_box_um $buffer_east] buffer_east_west - buffer_east_east
+set spare_points {}
+foreach {left right} [list $weight_a_east $buffer_west_west $buffer_east_east $weight_b_west] {
+    foreach column {0.25 0.75} {
+        foreach row {0.125 0.375 0.625 0.875} {
+            lappend spare_points [list [expr {$left + $column * ($right - $left)}] [expr {$core_bottom + $row * $core_height}]]
+        }
+    }
+}
+lappend spare_points [list [expr {$buffer_west_east - 2.0}] [expr {$buffer_top + 4.0}]]
+lappend spare_points [list [expr {$buffer_east_west + 2.0}] [expr {$buffer_top + 4.0}]]
+add_spare_groups $spare_points [lindex $flavours 0] [[[$block findBTerm clk] getNet] getName]
+
 # Port buffers, electrical repair and legal placement
 # The port buffers skip scan_en, which is under case analysis, so it gets its own, and the repair then
 # builds the tree behind it to the thousands of scan enables.
@@ -25,6 +51,7 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 check_placement
+fix_spares
 
 # Placed timing at the slow corner, ideal clocks
 estimate_parasitics -placement
