@@ -17,7 +17,7 @@ ci:
 	$(MAKE) -j 3 bench-tile $(if $(wildcard signoff/cluster.toml),bench-cluster) ci-flow
 
 ci-flow:
-	$(MAKE) ci-place equivalence-tile check-floorplan early
+	$(MAKE) ci-place equivalence-tile check-floorplan check-spares-tile early
 
 # Content stamps
 # A stage reruns when the content of its inputs or settings changes, not their dates: the stamp holds

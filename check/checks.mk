@@ -2,7 +2,7 @@
 
 .PHONY: own-checks check-selftest check-scan-tile check-scan-cluster check-reset-tile check-reset-cluster \
 	check-reset-tile-netlist check-reset-cluster-netlist check-flat-timing check-targets-tile check-targets-cluster \
-	check-sram-ports
+	check-sram-ports check-spares-tile check-spares-cluster check-spares-eco
 
 CHECKS := $(BUILD)/checks
 CELL_MODELS := $(CHECKS)/cells.v
@@ -35,7 +35,8 @@ TIMING_CLOCKS ?= $(if $(filter 3_place,$(CHECK_STAGE)),ideal,propagated)
 TIMING_FLAVOURS ?= $(sort LVT $(TILE_FLAVOURS) $(CLUSTER_FLAVOURS))
 
 own_checks := check-scan-tile check-scan-cluster check-reset-tile check-reset-cluster check-reset-tile-netlist \
-	check-reset-cluster-netlist check-flat-timing check-targets-tile check-targets-cluster check-sram-ports
+	check-reset-cluster-netlist check-flat-timing check-targets-tile check-targets-cluster check-sram-ports \
+	check-spares-tile check-spares-cluster check-spares-eco
 
 # Every own check on the current layouts, each run whatever the others gave
 own-checks:
@@ -124,6 +125,29 @@ check-targets-tile:
 check-targets-cluster:
 	$(PYTHON) check/targets cluster $(CHECK_CLUSTER_DEF) --tile-lef $(CHECK_TILE_LEF)
 
+# Spare cell groups of each level
+# The plan places a group within 25 um of every cell. The reach is measured to each kind's own cell,
+# and a group spreads over 5.5 um of a row, so the bar adds half that width. The tile's groups keep off
+# its centre column, which lies beyond the reach of every group, so its reach is held outside the
+# column alone.
+SPARES_TILE_GROUPS ?= 18
+SPARES_CLUSTER_GROUPS ?= 27
+SPARES_REACH ?= 27.75
+spares_summary = ^FAIL\|^reach\|^spares: [0-9]* groups\|^spares: PASS\|^spares: FAIL
+spares = mkdir -p $(CHECKS)/$(1); $(PYTHON) check/spares $(2) --json $(CHECKS)/$(1)/spares.json > $(CHECKS)/$(1)/spares.log 2>&1; \
+	status=$$?; grep -h "$(spares_summary)" $(CHECKS)/$(1)/spares.log; exit $$status
+
+check-spares-tile:
+	$(call spares,tile,$(CHECK_TILE_DEF) --groups $(SPARES_TILE_GROUPS) --centre-column --reach $(SPARES_REACH))
+
+check-spares-cluster:
+	$(call spares,cluster,$(CHECK_CLUSTER_DEF) --lef $(CHECK_TILE_LEF) --groups $(SPARES_CLUSTER_GROUPS) \
+		--reach $(SPARES_REACH))
+
+check-spares-eco:
+	$(call spares,cluster_eco,$(BUILD)/cluster_eco/6_final.def --lef $(CHECK_TILE_LEF) \
+		--same-as $(BUILD)/cluster/6_final.def --groups $(SPARES_CLUSTER_GROUPS) --reach $(SPARES_REACH))
+
 # Each check on its bad input
 # A self-test passes only when the check fails with the message that its planted fault should give.
 SELFTEST := $(CHECKS)/selftest
@@ -138,6 +162,7 @@ expect_failure = if $(3) > $(SELFTEST)/$(1).log 2>&1; then \
 selftest_timing = TILE_NETLIST=$(CHECKS)/tile/$(CHECK_STAGE).v CLUSTER_NETLIST=$(CHECKS)/cluster/$(CHECK_STAGE).v \
 	CLUSTER_SPEF=$(CHECKS)/cluster/$(CHECK_STAGE).spef REPORT=$(SELFTEST)/paths.txt CLOCKS=ideal FLAVOURS='$(TIMING_FLAVOURS)' \
 	timeout $(CHECK_TIMEOUT) $(LAYOUT) check/flat_timing.tcl
+spares_case = $(PYTHON) check/spares --groups 2 --keep-out 9,3,12.5,5.5 --reach 10
 
 check-selftest: $(CELL_MODELS) $(CHECKS)/tile/$(CHECK_STAGE).v $(CHECKS)/cluster/$(CHECK_STAGE).v \
 		$(CHECKS)/cluster/$(CHECK_STAGE).spef
@@ -156,5 +181,17 @@ check-selftest: $(CELL_MODELS) $(CHECKS)/tile/$(CHECK_STAGE).v $(CHECKS)/cluster
 		$(PYTHON) check/targets tile tests/cases/targets_tile.def --floorplan-log tests/cases/targets_tile_floorplan.log); \
 	$(call expect_failure,targets_cluster,targets check: FAIL$(comma) 9 failed, \
 		$(PYTHON) check/targets cluster tests/cases/targets_cluster.def --tile-lef tests/cases/targets_cluster_tile.lef); \
+	if $(spares_case) tests/cases/spares_good.def > $(SELFTEST)/spares_good.log 2>&1; then \
+		echo "selftest: spares passed its good input"; \
+	else \
+		echo "selftest: FAIL, spares failed its good input"; tail -5 $(SELFTEST)/spares_good.log; status=1; \
+	fi; \
+	$(call expect_failure,spares,spares: FAIL (7 faults), \
+		$(spares_case) tests/cases/spares_bad.def); \
+	planted=$$(grep -c "^# planted: " tests/cases/spares_bad.def); \
+	missed=$$(grep "^# planted: " tests/cases/spares_bad.def | cut -c12- | while IFS= read -r fault; do \
+		grep -qxF "FAIL: $$fault" $(SELFTEST)/spares.log || echo "$$fault;"; done); \
+	if [ "$$planted" -gt 0 ] && [ -z "$$missed" ]; then echo "selftest: spares reported its $$planted planted faults"; \
+	else echo "selftest: FAIL, spares missed planted faults: $$missed"; status=1; fi; \
 	if [ $$status = 0 ]; then echo "selftest: PASS, every check failed on its bad input"; else echo "selftest: FAIL"; fi; \
 	exit $$status

@@ -33,3 +33,18 @@ pictures: runs/cluster_eco_final.png
 runs/cluster_eco_final.png: flow/lib/picture.tcl | $(BUILD)/cluster_eco/6_final.def
 	$(call picture,$(BUILD)/cluster_eco/6_final.def,$(BUILD)/tile/tile.lef,0.7)
 	@rm -f runs/cluster_eco_final.log
+
+# Spare groups over the die and the blocks
+spares_picture = PICTURE_LEFS='$(PICTURE_KIT_LEFS) $(2)' PICTURE_DEF=$(1) PICTURE_OUTPUT=$@ PICTURE_RESOLUTION=$(3) \
+	klayout -b -r flow/lib/spares_picture.py > $(@D)/$(basename $(@F)).log 2>&1 \
+	|| { tail -5 $(@D)/$(basename $(@F)).log; exit 1; }
+
+pictures: runs/tile_spares.png runs/cluster_spares.png
+
+runs/tile_spares.png: flow/lib/spares_picture.py check/spares | $(BUILD)/tile/6_final.def
+	$(call spares_picture,$(BUILD)/tile/6_final.def,,0.2)
+	@rm -f runs/tile_spares.log
+
+runs/cluster_spares.png: flow/lib/spares_picture.py check/spares | $(BUILD)/cluster/6_final.def
+	$(call spares_picture,$(BUILD)/cluster/6_final.def,$(BUILD)/tile/tile.lef,0.7)
+	@rm -f runs/cluster_spares.log
