@@ -18,6 +18,7 @@ ci:
 
 ci-flow:
 	$(MAKE) ci-place equivalence-tile check-floorplan check-spares-tile early
+	$(MAKE) check-ack-fault
 
 # Content stamps
 # A stage reruns when the content of its inputs or settings changes, not their dates: the stamp holds
@@ -152,6 +153,7 @@ FORCE:
 -include flow/pictures.mk
 -include eco/eco.mk
 -include flow/views.mk
+-include tb/faults.mk
 
 # Sign-off of every level, ECO included, and the project's own checks on the final layouts
 # Each level's run writes build/signoff/NAME, whose extracted parasitics the flat timing reads.

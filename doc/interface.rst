@@ -383,7 +383,7 @@ Each reset can be asserted alone, at any time, with both clocks running.
      - Clears the ingress, decoder, stations, merge, egress, error collector counts and flags, and every tile. ``in_ready`` and ``out_valid`` fall within 4 ``clk_core`` cycles of the assertion and stay low until at least 6 cycles after the release. Beats in flight are lost. SRAM contents are kept but no longer valid, and every tile's pending parameters return to their reset values, so parameters and weights must be loaded again.
    * - ``rst_safety_n``
      - 6 ``clk_safety`` cycles
-     - Clears the error reporter. ``err_valid`` falls within 4 ``clk_safety`` cycles and stays low until at least 4 cycles after the release. A record that was presented and not accepted is presented again after the release.
+     - Clears the error reporter, except its acknowledge, which stays high until the core drops the request. ``err_valid`` falls within 4 ``clk_safety`` cycles and stays low until at least 4 cycles after the release. A record that was presented and not accepted is presented again after the release.
 
 The flops that drive ``in_ready``, ``out_valid`` and ``err_valid`` enter
 reset one cycle before the logic behind them and leave it one cycle after,

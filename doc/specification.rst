@@ -476,7 +476,23 @@ The request and the acknowledge cross through two-flop synchronizers
 record when its synchronized request rises, presents it on ``err_``, and
 raises the acknowledge only after the ``err_`` transfer. A safety reset
 while a record is presented therefore leaves the request high, and the
-reporter presents the same record again after the reset. With ``err_ready``
+reporter presents the same record again after the reset.
+
+The handshake follows four rules, which the cluster bench's crossing checker
+asserts:
+
+* The request stays high until the core sees the acknowledge, unless a core
+  reset withdraws it.
+* The acknowledge rises only after an ``err_`` transfer of a requested
+  record, and stays high until the reporter's synchronized request is low.
+  It has no reset, so a safety reset never drops it early.
+* The core raises the next request only after it sees the acknowledge low.
+* The record register does not change from the request's rise until the
+  acknowledge is seen, nor while the reporter can still capture it.
+
+An acknowledge that fell during a safety reset would let the core launch the
+next record while the reporter still sees the old request, and the reporter
+could then capture a record that is changing. With ``err_ready``
 high a crossing takes about 25 core cycles, most of them in the two
 synchronizations into ``clk_safety`` (2 x 2 x 5 ns = 20 ns, 22.5 core
 cycles). Eight tiles can fail in one cycle, and one tile can fail every four
