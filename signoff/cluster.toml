@@ -76,12 +76,12 @@ stage = "layout"
 reason = "the top's two chains are stitched after global placement, and the RTL ties their outputs low"
 
 # SRAM port checks in every tile and the error crossing's handshake
-# The checkers are bound into the tile's store modules and the top, which the design check does not allow in the
+# The checkers are bound into the tile's store modules and the error collector and reporter, which the design check does not allow in the
 # main bench. The safety reset sweep is the run that reaches the crossing's reset hazards.
 [[extra_bench]]
 top = "npu_cluster_tb"
 files = ["model/npu_tile_model_pkg.sv", "model/npu_cluster_model_pkg.sv", "tb/cluster/npu_cluster_tb_pkg.sv",
          "tb/common/sram_port_checker.sv", "tb/common/sram_port_binds.sv", "tb/common/error_crossing_checker.sv",
-         "tb/cluster/error_crossing_binds.sv", "tb/cluster/npu_cluster_tb.sv"]
+         "tb/common/error_request_checker.sv", "tb/cluster/error_crossing_binds.sv", "tb/cluster/npu_cluster_tb.sv"]
 plusargs = ["+test=random", "+test=selftest", "+test=layers", "+test=reset_core", "+test=reset_safety"]
 timescale = "1ns/1ps"
