@@ -1,43 +1,43 @@
 name,figure,value
 cluster,bench_effective_gmacs,144.01
-cluster,cell_area_um2,3927.04
+cluster,cell_area_um2,3920.71
 cluster,core_area_um2,168316
 cluster,die_area_um2,176523
 cluster,excepted_endpoints,632
 cluster,exceptions,16
-cluster,hold_slack_ns,0.009721
+cluster,hold_slack_ns,0.009443
 cluster,max_delays_ns,0.8888
 cluster,period_ns,0.8888
-cluster,power_mw,585.66
-cluster,setup_slack_ns,0.105588
+cluster,power_mw,583.52
+cluster,setup_slack_ns,0.102496
 cluster,synth_cells,14336
 cluster,timed_endpoints,24800
-cluster,wire_length_um,408063
+cluster,wire_length_um,410184
 cluster_eco,bench_effective_gmacs,144.01
-cluster_eco,cell_area_um2,3770.52
+cluster_eco,cell_area_um2,3792.71
 cluster_eco,core_area_um2,168316
 cluster_eco,die_area_um2,176523
 cluster_eco,excepted_endpoints,632
 cluster_eco,exceptions,16
-cluster_eco,hold_slack_ns,0.009721
+cluster_eco,hold_slack_ns,0.009443
 cluster_eco,max_delays_ns,0.8888
 cluster_eco,period_ns,0.8888
-cluster_eco,power_mw,585.399
-cluster_eco,setup_slack_ns,0.037433
+cluster_eco,power_mw,583.281
+cluster_eco,setup_slack_ns,0.012702
 cluster_eco,synth_cells,14336
 cluster_eco,timed_endpoints,24800
-cluster_eco,wire_length_um,365978
+cluster_eco,wire_length_um,368314
 tile,bench_effective_gmacs,18.002
 tile,bench_release_cycles,9
-tile,cell_area_um2,3585.02
+tile,cell_area_um2,3572.95
 tile,core_area_um2,15865.8
 tile,die_area_um2,16989.3
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.01023
+tile,hold_slack_ns,0.008098
 tile,period_ns,0.8888
-tile,power_mw,72.3709
-tile,setup_slack_ns,0.052031
+tile,power_mw,72.0761
+tile,setup_slack_ns,0.042977
 tile,synth_cells,19807
 tile,timed_endpoints,20740
-tile,wire_length_um,145767
+tile,wire_length_um,147725
