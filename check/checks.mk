@@ -186,7 +186,7 @@ check-selftest: $(CELL_MODELS) $(CHECKS)/tile/$(CHECK_STAGE).v $(CHECKS)/cluster
 	else \
 		echo "selftest: FAIL, spares failed its good input"; tail -5 $(SELFTEST)/spares_good.log; status=1; \
 	fi; \
-	$(call expect_failure,spares,spares: FAIL (7 faults), \
+	$(call expect_failure,spares,spares: FAIL (9 faults), \
 		$(spares_case) tests/cases/spares_bad.def); \
 	planted=$$(grep -c "^# planted: " tests/cases/spares_bad.def); \
 	missed=$$(grep "^# planted: " tests/cases/spares_bad.def | cut -c12- | while IFS= read -r fault; do \

@@ -5,6 +5,8 @@
 # planted: spare_00_inv_1 output Y is connected (net n4)
 # planted: spare_01_nor2_1 input B is unconnected
 # planted: spare_01_xor2_0 lies inside keep-out (9, 3) to (12.5, 5.5)
+# planted: spare_00_flop_0 clock CLK is on net spare_00_low, which no port or clock buffer drives
+# planted: spare_00_tielo also drives spare_00_flop_0 CLK, which is no input of group 00
 # The unplaced buf and the missing aoi22 leave their kinds short of the reach.
 # planted: buf reach 15.5 um outside the keep-outs exceeds 10 um
 # planted: aoi22 reach 15.3 um outside the keep-outs exceeds 10 um
@@ -75,7 +77,7 @@ SPECIALNETS 2 ;
 END SPECIALNETS
 
 NETS 10 ;
-    - clk ( PIN clk ) ( u3 CLK ) ;
+    - clk ( PIN clk ) ( u3 CLK ) ( spare_01_flop_0 CLK ) ;
     - in ( PIN in ) ( u1 A ) ;
     - n1 ( u1 Y ) ( u2 A ) ( u5 A ) ;
     - n2 ( u2 Y ) ( u3 D ) ;
@@ -107,7 +109,7 @@ NETS 10 ;
       ( spare_01_oai22_0 A1 ) ( spare_01_oai22_0 A2 ) ( spare_01_oai22_0 B1 ) ( spare_01_oai22_0 B2 )
       ( spare_01_xor2_0 A ) ( spare_01_xor2_0 B )
       ( spare_01_buf_0 A )
-      ( spare_01_flop_0 CLK ) ( spare_01_flop_0 D ) ( spare_01_flop_0 SE ) ( spare_01_flop_0 SI ) ;
+      ( spare_01_flop_0 D ) ( spare_01_flop_0 SE ) ( spare_01_flop_0 SI ) ;
 END NETS
 
 END DESIGN

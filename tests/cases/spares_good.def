@@ -64,7 +64,7 @@ SPECIALNETS 2 ;
 END SPECIALNETS
 
 NETS 10 ;
-    - clk ( PIN clk ) ( u3 CLK ) ;
+    - clk ( PIN clk ) ( u3 CLK ) ( spare_00_flop_0 CLK ) ( spare_01_flop_0 CLK ) ;
     - in ( PIN in ) ( u1 A ) ;
     - n1 ( u1 Y ) ( u2 A ) ( u5 A ) ;
     - n2 ( u2 Y ) ( u3 D ) ;
@@ -83,7 +83,7 @@ NETS 10 ;
       ( spare_00_oai22_0 A1 ) ( spare_00_oai22_0 A2 ) ( spare_00_oai22_0 B1 ) ( spare_00_oai22_0 B2 )
       ( spare_00_xor2_0 A ) ( spare_00_xor2_0 B )
       ( spare_00_buf_0 A )
-      ( spare_00_flop_0 CLK ) ( spare_00_flop_0 D ) ( spare_00_flop_0 SE ) ( spare_00_flop_0 SI ) ;
+      ( spare_00_flop_0 D ) ( spare_00_flop_0 SE ) ( spare_00_flop_0 SI ) ;
     - spare_01_low ( spare_01_tielo L )
       ( spare_01_nand2_0 A ) ( spare_01_nand2_0 B )
       ( spare_01_nand2_1 A ) ( spare_01_nand2_1 B )
@@ -95,7 +95,7 @@ NETS 10 ;
       ( spare_01_oai22_0 A1 ) ( spare_01_oai22_0 A2 ) ( spare_01_oai22_0 B1 ) ( spare_01_oai22_0 B2 )
       ( spare_01_xor2_0 A ) ( spare_01_xor2_0 B )
       ( spare_01_buf_0 A )
-      ( spare_01_flop_0 CLK ) ( spare_01_flop_0 D ) ( spare_01_flop_0 SE ) ( spare_01_flop_0 SI ) ;
+      ( spare_01_flop_0 D ) ( spare_01_flop_0 SE ) ( spare_01_flop_0 SI ) ;
 END NETS
 
 END DESIGN
