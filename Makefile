@@ -17,8 +17,8 @@ ci:
 	$(MAKE) -j 3 bench-tile $(if $(wildcard signoff/cluster.toml),bench-cluster) ci-flow
 
 ci-flow:
-	$(MAKE) ci-place equivalence-tile check-floorplan check-spares-tile early
-	$(MAKE) check-ack-fault
+	$(MAKE) ci-place equivalence-tile check-floorplan early
+	$(MAKE) check-spares-tile check-ack-fault
 
 # Content stamps
 # A stage reruns when the content of its inputs or settings changes, not their dates: the stamp holds
