@@ -5,7 +5,8 @@ The plan was reviewed before any design work by working concrete cases
 through it step by step. Rows AR-1 to AR-10 are the faults found in that
 review and rows SR-1 to SR-4 those of a second review. Rows LR-1 to LR-7
 come from a reading of the first routed layouts, their constraints, scripts
-and run records, and are listed in their own table below. Each fix is part of
+and run records, and rows RR-1 to RR-3 from a review of release 1.1. Both
+are listed in their own tables below. Each fix is part of
 "Isfahan-NPU specification" and "Isfahan-NPU interface", and each row names
 the bench run or flow record that covers it. No requirement was eased.
 
@@ -274,3 +275,62 @@ or at the clock-tree stage before routing.
        low. Each is followed by traffic with an access in the first cycle
        that the port allows. No case failed the specification.
      - Cluster bench runs reset_core, reset_safety and reset_both
+
+Release review
+--------------
+
+Release 1.1 was read for what a change after tapeout, an undrawn DRC window
+or an untested reset case would cost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - Neither the tile nor the top holds a spare cell. A one-gate logic
+       fix found after the base layers are made needs new base layers for
+       every level.
+     - High
+     - Groups of 13 spare cells (two each of NAND2, NOR2 and INV, one each
+       of AOI22, OAI22, XOR2, BUFx4 and a scan flop, a tie-low and a
+       tie-high) are added after global placement: 18 in the tile, off its
+       centre column, and 27 along the spine and in the channels. Inputs
+       are tied, outputs open, the gates kept from repair and every spare
+       fixed in place. The ECO revision keeps every spare where the base
+       has it. A cell inside the tile's centre column lies up to 39.1 um
+       from a spare, because the column holds none.
+     - ``make check-spares-tile``, ``check-spares-cluster`` and
+       ``check-spares-eco`` in the release run, and their self-test on
+       ``tests/cases/spares_bad.def``; spares 1
+   * - RR-2
+     - The DRC deck judged 39 of the tile's 192 windows and 368 of the
+       cluster's 1,836. A broken rule in a window that was not drawn
+       reaches the GDS unseen.
+     - Medium
+     - The deck was run again on the release's layouts with further
+       seeds, each in a run of its own. The cluster's union reached 995 of
+       1,836 windows (54.2%) in six runs, and the ECO revision had one
+       further seed. The tile's reached 113 of 192 (58.9%) in fifteen runs
+       and stays short of three quarters, because the draws favour windows
+       with standard cells and added about one new window a run at the end.
+       No run found a marker.
+     - DRC windows 1
+   * - RR-3
+     - A planted fault that resets the error reporter's acknowledge on a
+       safety reset was caught by no run. The ``err_`` port shows the same
+       records with and without it at the reset's minimum length, but the
+       acknowledge then falls while the reporter still sees the request,
+       and the core can launch the next record while the reporter may
+       capture the old one.
+     - Medium
+     - The four rules of the crossing's handshake are stated in the
+       specification and asserted by a checker bound into the cluster
+       bench. With the fault applied, the safety reset sweep breaks the
+       rule that the acknowledge holds until the request falls, 11 times.
+     - ``make check-ack-fault`` (in CI); the cluster's extra bench run
+       reset_safety in release 3

@@ -124,9 +124,9 @@ farthest that a register on a stream or error port lies from that mean
 arrival. The port budgets count from the mean arrival. The tiles' clock
 pins are reached earlier by their own trees' insertion delay (193.7 ps at
 SS), so the tile registers line up with the spine's. The worst clock slew
-at a register is 38.6 ps at TT. The figures are those of the base
-revision's whole sign-off run (cluster sign-off 7), and the ECO revision
-keeps the same tree (420.6 ps at SS). The Liberty views carry the insertion
+at a register is 30.4 ps at TT. The figures are those of the base
+revision's whole sign-off run (cluster sign-off 8), and the ECO revision
+keeps the same tree (416.5 ps at SS). The Liberty views carry the insertion
 delay in their arcs.
 
 .. list-table::
@@ -139,20 +139,20 @@ delay in their arcs.
      - ``clk_safety`` latency
      - ``clk_safety`` port skew
    * - SS
-     - 420.8 ps
-     - 19.0 ps
-     - 114.1 ps
-     - 1.4 ps
+     - 416.6 ps
+     - 13.1 ps
+     - 135.3 ps
+     - 1.2 ps
    * - TT
-     - 317.2 ps
-     - 20.5 ps
-     - 85.1 ps
-     - 2.8 ps
+     - 311.5 ps
+     - 11.7 ps
+     - 101.5 ps
+     - 1.6 ps
    * - FF
-     - 258.8 ps
-     - 22.0 ps
-     - 69.0 ps
-     - 4.2 ps
+     - 252.0 ps
+     - 10.0 ps
+     - 82.3 ps
+     - 2.4 ps
 
 Resets
 ------
@@ -280,15 +280,16 @@ differs from the base revision in two ways:
 * the input delay budget is 462 ps and the output delay budget 445 ps.
 
 The outline, the other pins, the clocks, the resets and the scan chains are
-the same in both revisions. On the current base the ECO moves 267 cells and
-removes 1,132, 1,399 of the 1,500 that it may change.
+the same in both revisions. On the current base the ECO moves 267 cells,
+removes 1,182 and adds 31 hold buffers, 1,480 of the 1,500 that it may
+change.
 
 The table gives the worst slack of each stream port group at SS and its
 hold at FF, as the layout tool times the final databases with sign-off's
 parasitics (``make eco-ports``). Sign-off's whole runs give the worst setup
-slack of each revision, +105.6 ps for the base and +37.4 ps for the ECO
+slack of each revision, +102.5 ps for the base and +12.7 ps for the ECO
 revision, both on the path from ``out_ready`` to a clock gate's enable
-(cluster sign-off 7).
+(cluster sign-off 8, release 3).
 
 .. list-table::
    :header-rows: 1
@@ -300,25 +301,93 @@ revision, both on the path from ``out_ready`` to a clock gate's enable
      - ``out_``
      - ``out_ready``
    * - Base, setup at SS (356 ps)
-     - 175.0 ps
-     - 210.4 ps
-     - 162.1 ps
-     - 105.7 ps
+     - 153.7 ps
+     - 213.4 ps
+     - 132.9 ps
+     - 100.9 ps
    * - Base, hold at FF
-     - 19.1 ps
-     - 65.3 ps
-     - 83.9 ps
-     - 48.3 ps
+     - 21.4 ps
+     - 66.3 ps
+     - 67.3 ps
+     - 50.3 ps
    * - ECO, setup at SS (462 ps in, 445 ps out)
-     - 69.0 ps
-     - 104.0 ps
-     - 206.5 ps
-     - 35.8 ps
+     - 47.4 ps
+     - 106.9 ps
+     - 170.9 ps
+     - 12.7 ps
    * - ECO, hold at FF
-     - 18.9 ps
-     - 65.3 ps
-     - 18.6 ps
-     - 39.0 ps
+     - 20.3 ps
+     - 65.4 ps
+     - 31.6 ps
+     - 59.8 ps
+
+Spare cells
+-----------
+
+Both levels hold spare cells, so that a logic fix found after the base
+layers are made can be wired in metal alone. Each group holds two each of
+``NAND2x1``, ``NOR2x1`` and ``INVx2``, one each of ``AOI22x1``, ``OAI22x1``,
+``XOR2x1``, ``BUFx4`` and the scan flop ``SDFHx1``, and a ``TIELOx1`` and a
+``TIEHIx1``, all LVT. The tie-low drives every input of the group, the
+outputs are open and the tie-high is a spare constant. The spare flop is
+clocked by the level's core clock, on a leaf of the tree, so a fix that
+takes it needs no clock wire. The cells are named
+``spare_GG_KIND_N`` (``spare_07_nand2_1``, ``spare_07_tielo``), and the tie
+net ``spare_GG_low``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 34 30
+
+   * - Level
+     - Groups
+     - Cells
+     - Places
+     - Farthest cell from a spare of each kind
+   * - Tile
+     - 18
+     - 234, 1.07% of 21,821
+     - Two columns of four in each half, and one above each result buffer
+       pair
+     - 23.7 um outside the centre column, 39.1 um inside it
+   * - Cluster
+     - 27
+     - 351, 1.33% of 26,311
+     - Eighteen along the spine, three each in the channels of the error
+       interface, of the clock trunk and of the base revision's result
+       outputs
+     - 26.7 um
+   * - ECO revision
+     - 27
+     - 351, 1.40% of 25,160
+     - As in the base
+     - 26.7 um
+
+``make check-spares-tile``, ``check-spares-cluster`` and
+``check-spares-eco`` list every group with its places and give these
+distances, and fail when a spare is missing, unplaced, connected or moved.
+The tile's centre column holds no group, because its routing is the most
+crowded of the tile, so a fix there reaches a spare by a longer wire. The
+pictures ``runs/tile_spares.png`` and ``runs/cluster_spares.png`` mark the
+groups.
+
+To use a spare in a metal-only change, work on the routed database of the
+level:
+
+#. Pick the nearest spare of the kind that the fix needs.
+#. Clear dont_touch on it and on its tie net, take the inputs that the fix
+   uses off the tie net and connect them and the output to the fix's nets.
+   Leave the replaced cell in place with its output open and its inputs on
+   a tie.
+#. Destroy the wires of every net whose pins changed, and route them again
+   incrementally (global routing with ``-start_incremental`` and
+   ``-end_incremental``, then detailed routing).
+#. Sign the result off with a ``[frozen]`` table that keeps
+   ``base_layers``, which holds every cell and fill cell in its place.
+
+A fix inside a tile changes its metal layers alone, and its pins stay, so
+the cluster takes the new tile GDS and views without moving a cell. Read the
+new timing views before you sign the cluster off again.
 
 Power
 -----
@@ -340,9 +409,9 @@ connection from you.
 The static IR-drop limit of 2% per rail is counted from the cluster's
 supply pins, 1.0% in the cluster grid and 1.0% inside a tile, so your grid
 above those pins must stay within the SoC's own share on top of these. Each
-of the 64 SRAM macros is assumed to draw 3 mW. The cluster draws 585.7 mW
-on its workload at TT, 579.0 mW of it in the eight tiles, and its grid
-drops 0.298% (cluster sign-off 7). The drop and
+of the 64 SRAM macros is assumed to draw 3 mW. The cluster draws 583.5 mW
+on its workload at TT, 576.6 mW of it in the eight tiles, and its grid
+drops 0.296% (cluster sign-off 8). The drop and
 the power of the whole cluster are measured by the power and drop checks of
 sign-off, with the activity of the cluster's workload run, and are recorded
 in runs/.
@@ -355,9 +424,11 @@ What is estimated or unchecked
   passes through an SRAM is an estimate.
 * The power and the IR drop assume 3 mW for each SRAM and come from the
   workload's activity at TT, without glitches.
-* The DRC deck of the kit is run on a sample of windows of each die (368 of
-  the cluster's 1,836 in its last run), so the windows it did not draw were
-  not judged. The markers of the rules that stock blocks break too are not
-  judged either.
+* The DRC deck of the kit is run on a sample of windows of each die. On the
+  layouts of release 1.2, runs with further seeds judged 995 of the
+  cluster's 1,836 windows and 113 of the tile's 192, with no marker (DRC
+  windows 1). The windows that were not drawn, most of them over the
+  tile's SRAMs, were not judged. The markers of the rules that stock blocks
+  break too are not judged either.
 * The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
   cells' pins, and the tiles are traced to their pins, not inside.

@@ -947,7 +947,7 @@ the result buffers already crowd its routing. The column is walled by the
 result buffer pairs at its sides and the activation SRAMs above it, so its
 middle lies up to about 39 um from the nearest group, and a fix there takes
 the longer wire. The cluster's groups are 37 um apart on the spine, which is
-30 um tall, so a spine cell is at most about 24 um from a group. A spare
+30 um tall, so a spine cell is at most about 24 um from a group's centre. A spare
 that stands in the egress region joins that region, since legalization
 keeps other cells out of it. The ECO revision keeps every spare where the
 base has it.

@@ -265,3 +265,43 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      - 0
      - 0
      - SIGNOFF PASS at every level; own checks and views read-back PASS
+   * - `Tile sign-off 5 <tile_signoff_5.rst>`_
+     - tile with 18 spare groups, whole sign-off PASS
+     - +43.0 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 22,055 cells (234 spares), 3,573 um2
+   * - `Spares 1 <spares_1.rst>`_
+     - spare groups placed three ways at the cluster, checked on every final layout
+     -
+     -
+     -
+     -
+     -
+     - tile 234 spares, 23.7 um reach outside the column; cluster 351, 26.7 um
+   * - `Cluster sign-off 8 <cluster_signoff_8.rst>`_
+     - both revisions on the bases with spares; mutants failed on the checker's scopes, then passed
+     - +102.5 ps (base), +12.7 ps (ECO)
+     - 0
+     - +9.4 ps, +9.4 ps
+     - 0
+     - 0
+     - IR 0.296%, 26,662 and 25,511 placed cells, ECO 1,480 changes
+   * - `Release 3 <release_3.rst>`_
+     - release 1.2, make signoff from a clean checkout, release bars
+     - +43.0, +102.5, +12.7 ps
+     - 0
+     - +8.1, +9.4, +9.4 ps
+     - 0
+     - 0
+     - SIGNOFF PASS at every level; own checks and views read-back PASS
+   * - `DRC windows 1 <drc_windows_1.rst>`_
+     - the deck again on release 1.2's layouts with further seeds
+     -
+     -
+     -
+     -
+     - 0
+     - tile 113 of 192 windows judged, cluster 995 of 1,836, ECO 550

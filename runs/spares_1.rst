@@ -1,5 +1,5 @@
 Spares 1: spare groups in the tile and along the spine
-=====================================================
+======================================================
 
 The flow now adds spare groups after global placement (section Spare cells
 of "Isfahan-NPU specification"), and ``make check-spares-tile``,
@@ -57,7 +57,7 @@ the activation SRAMs (``activations.slots[0].memory.data_q[47]`` at 57.2,
 107.3 um). Inside the column the farthest are the port cells at its south
 edge (``input785`` at 75.0, 2.6 um), 38.8 um from a NAND2, because no group
 stands in the column. The check's self-test fails on
-``tests/cases/spares_bad.def`` with each of its seven planted faults, and
+``tests/cases/spares_bad.def`` with each of its nine planted faults, and
 passes on ``tests/cases/spares_good.def``.
 
 No placement of spares was tried inside the centre column, which the plan
