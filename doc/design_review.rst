@@ -315,10 +315,10 @@ or an untested reset case would cost.
      - The deck was run again on the release's layouts with further
        seeds, each in a run of its own. The cluster's union reached 995 of
        1,836 windows (54.2%) in six runs, and the ECO revision had one
-       further seed. The tile's reached 113 of 192 (58.9%) in fifteen runs
-       and stays short of three quarters, because the draws favour windows
-       with standard cells and added about one new window a run at the end.
-       No run found a marker.
+       further seed, which took its union to 550. The tile's reached 147
+       of 192 (76.6%) in 43 runs, since the draws favour windows with
+       standard cells and added one or two a run after the tenth. No run
+       found a marker.
      - DRC windows 1
    * - RR-3
      - A planted fault that resets the error reporter's acknowledge on a

@@ -426,7 +426,7 @@ What is estimated or unchecked
   workload's activity at TT, without glitches.
 * The DRC deck of the kit is run on a sample of windows of each die. On the
   layouts of release 1.2, runs with further seeds judged 995 of the
-  cluster's 1,836 windows and 113 of the tile's 192, with no marker (DRC
+  cluster's 1,836 windows and 147 of the tile's 192, with no marker (DRC
   windows 1). The windows that were not drawn, most of them over the
   tile's SRAMs, were not judged. The markers of the rules that stock blocks
   break too are not judged either.

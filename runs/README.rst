@@ -304,4 +304,4 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      -
      -
      - 0
-     - tile 113 of 192 windows judged, cluster 995 of 1,836, ECO 550
+     - tile 147 of 192 windows judged, cluster 995 of 1,836, ECO 550

@@ -48,9 +48,21 @@ stock blocks break too.
    * - Tile, seeds 9 to 14
      - 39 each
      - 0, 3, 1, 1, 1, 1
-     - 113 (58.9%)
+     - 113
      - 0
      - 266 to 601 s at ``-j 4`` and ``-j 2``
+   * - Tile, seeds 15 to 28
+     - 39 each
+     - 1, 1, 1, 1, 3, 2, 1, 1, 0, 2, 1, 0, 0, 2
+     - 129
+     - 0
+     - 112 to 137 s each at ``-j 12``, alone on the machine
+   * - Tile, seeds 29 to 42
+     - 39 each
+     - 1, 1, 3, 1, 0, 2, 2, 0, 2, 1, 0, 1, 3, 1
+     - 147 (76.6%)
+     - 0
+     - as above
    * - Cluster, sign-off run (no seed)
      - 368
      - 368
@@ -77,12 +89,9 @@ stock blocks break too.
      - seed 1: 75 minutes at ``-j 2``, beside other runs
 
 The cluster's union passed half of the die after six runs. The ECO
-revision's sign-off run is that of release 3. The tile's did
-not reach three quarters. Its draws favour the windows that hold standard
-cells: of the 122 windows that SRAMs cover less than half of, 94 were
-judged, and of the 70 that lie mostly over SRAMs, 19. After the tenth run a
-seed added about one new window, so the remaining 31 windows would take
-many more runs of the same kind. The SRAMs are black boxes with no layout,
-so a window over one holds only the grid's straps and the routing above
-it, which the windows that were judged also hold. The tile's share stays
-open at 58.9%.
+revision's sign-off run is that of release 3. The tile's passed three
+quarters after 43 runs. Its draws favour the windows that hold standard
+cells: of the 122 windows that SRAMs cover less than half of, 106 were
+judged, and of the 70 that lie mostly over SRAMs, 41. After the tenth run a
+seed added one or two new windows, so the last 34 took 28 runs of about
+two minutes each.
