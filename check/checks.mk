@@ -2,7 +2,7 @@
 
 .PHONY: own-checks check-selftest check-scan-tile check-scan-cluster check-reset-tile check-reset-cluster \
 	check-reset-tile-netlist check-reset-cluster-netlist check-flat-timing check-targets-tile check-targets-cluster \
-	check-sram-ports check-spares-tile check-spares-cluster check-spares-eco
+	check-sram-ports check-spares-tile check-spares-cluster check-spares-eco check-spares-metal check-spares-eco-metal
 
 CHECKS := $(BUILD)/checks
 CELL_MODELS := $(CHECKS)/cells.v
@@ -133,7 +133,7 @@ check-targets-cluster:
 SPARES_TILE_GROUPS ?= 18
 SPARES_CLUSTER_GROUPS ?= 27
 SPARES_REACH ?= 27.75
-spares_summary = ^FAIL\|^reach\|^spares: [0-9]* groups\|^spares: PASS\|^spares: FAIL
+spares_summary = ^FAIL\|^reach\|^used \|^spares: [0-9]* groups\|^spares: [0-9]* used\|^spares: PASS\|^spares: FAIL
 spares = mkdir -p $(CHECKS)/$(1); $(PYTHON) check/spares $(2) --json $(CHECKS)/$(1)/spares.json > $(CHECKS)/$(1)/spares.log 2>&1; \
 	status=$$?; grep -h "$(spares_summary)" $(CHECKS)/$(1)/spares.log; exit $$status
 
@@ -147,6 +147,20 @@ check-spares-cluster:
 check-spares-eco:
 	$(call spares,cluster_eco,$(BUILD)/cluster_eco/6_final.def --lef $(CHECK_TILE_LEF) \
 		--same-as $(BUILD)/cluster/6_final.def --groups $(SPARES_CLUSTER_GROUPS) --reach $(SPARES_REACH))
+
+# Spares after a metal-only fix
+# The fix writes the spares it wired in to spares_used.txt beside its layout, and every other spare must
+# still be free. The reach of the spares left is reported but not barred, because a fix can take the
+# only spare of a kind near a cell.
+check-spares-metal:
+	$(call spares,cluster_metal,$(BUILD)/cluster_metal/6_final.def --lef $(CHECK_TILE_LEF) \
+		--used $(BUILD)/cluster_metal/spares_used.txt --same-as $(BUILD)/cluster/6_final.def \
+		--groups $(SPARES_CLUSTER_GROUPS))
+
+check-spares-eco-metal:
+	$(call spares,cluster_eco_metal,$(BUILD)/cluster_eco_metal/6_final.def --lef $(CHECK_TILE_LEF) \
+		--used $(BUILD)/cluster_eco_metal/spares_used.txt --same-as $(BUILD)/cluster_eco/6_final.def \
+		--groups $(SPARES_CLUSTER_GROUPS))
 
 # Each check on its bad input
 # A self-test passes only when the check fails with the message that its planted fault should give.
@@ -163,6 +177,16 @@ selftest_timing = TILE_NETLIST=$(CHECKS)/tile/$(CHECK_STAGE).v CLUSTER_NETLIST=$
 	CLUSTER_SPEF=$(CHECKS)/cluster/$(CHECK_STAGE).spef REPORT=$(SELFTEST)/paths.txt CLOCKS=ideal FLAVOURS='$(TIMING_FLAVOURS)' \
 	timeout $(CHECK_TIMEOUT) $(LAYOUT) check/flat_timing.tcl
 spares_case = $(PYTHON) check/spares --groups 2 --keep-out 9,3,12.5,5.5 --reach 10
+
+# The cases with used spares have no reach bar, like the metal-only revisions.
+spares_used_case = $(PYTHON) check/spares --groups 2 --keep-out 9,3,12.5,5.5 --same-as tests/cases/spares_good.def
+
+# Every "# planted: " line of a case must come back as a fault in its log
+planted_faults = planted=$$(grep -c "^\# planted: " $(2)); \
+	missed=$$(grep "^\# planted: " $(2) | cut -c12- | while IFS= read -r fault; do \
+		grep -qxF "FAIL: $$fault" $(SELFTEST)/$(1).log || echo "$$fault;"; done); \
+	if [ "$$planted" -gt 0 ] && [ -z "$$missed" ]; then echo "selftest: $(1) reported its $$planted planted faults"; \
+	else echo "selftest: FAIL, $(1) missed planted faults: $$missed"; status=1; fi
 
 check-selftest: $(CELL_MODELS) $(CHECKS)/tile/$(CHECK_STAGE).v $(CHECKS)/cluster/$(CHECK_STAGE).v \
 		$(CHECKS)/cluster/$(CHECK_STAGE).spef
@@ -188,10 +212,21 @@ check-selftest: $(CELL_MODELS) $(CHECKS)/tile/$(CHECK_STAGE).v $(CHECKS)/cluster
 	fi; \
 	$(call expect_failure,spares,spares: FAIL (9 faults), \
 		$(spares_case) tests/cases/spares_bad.def); \
-	planted=$$(grep -c "^# planted: " tests/cases/spares_bad.def); \
-	missed=$$(grep "^# planted: " tests/cases/spares_bad.def | cut -c12- | while IFS= read -r fault; do \
-		grep -qxF "FAIL: $$fault" $(SELFTEST)/spares.log || echo "$$fault;"; done); \
-	if [ "$$planted" -gt 0 ] && [ -z "$$missed" ]; then echo "selftest: spares reported its $$planted planted faults"; \
-	else echo "selftest: FAIL, spares missed planted faults: $$missed"; status=1; fi; \
+	$(call planted_faults,spares,tests/cases/spares_bad.def); \
+	if $(spares_used_case) tests/cases/spares_used_good.def --used tests/cases/spares_used_good.txt \
+			> $(SELFTEST)/spares_used_good.log 2>&1; then \
+		echo "selftest: spares passed its good input with used spares"; \
+	else \
+		echo "selftest: FAIL, spares failed its good input with used spares"; tail -5 $(SELFTEST)/spares_used_good.log; \
+		status=1; \
+	fi; \
+	expected=$$(grep -c "^# reported: " tests/cases/spares_used_good.def); \
+	missed=$$(grep "^# reported: " tests/cases/spares_used_good.def | cut -c13- | while IFS= read -r line; do \
+		grep -qxF "$$line" $(SELFTEST)/spares_used_good.log || echo "$$line;"; done); \
+	if [ "$$expected" -gt 0 ] && [ -z "$$missed" ]; then echo "selftest: spares reported its $$expected used-spare lines"; \
+	else echo "selftest: FAIL, spares missed used-spare lines: $$missed"; status=1; fi; \
+	$(call expect_failure,spares_used,spares: FAIL (2 faults), \
+		$(spares_used_case) tests/cases/spares_used_bad.def --used tests/cases/spares_used_bad.txt); \
+	$(call planted_faults,spares_used,tests/cases/spares_used_bad.def); \
 	if [ $$status = 0 ]; then echo "selftest: PASS, every check failed on its bad input"; else echo "selftest: FAIL"; fi; \
 	exit $$status
