@@ -154,6 +154,7 @@ FORCE:
 -include eco/eco.mk
 -include flow/views.mk
 -include tb/faults.mk
+-include eco/metal.mk
 
 # Sign-off of every level, ECO included, and the project's own checks on the final layouts
 # Each level's run writes build/signoff/NAME, whose extracted parasitics the flat timing reads.
@@ -161,22 +162,26 @@ final_checks = CHECK_STAGE=6_final \
 	TIMING_TILE_SPEF_SS=$(BUILD)/signoff/tile/parasitics/SS.spef TIMING_TILE_SPEF_FF=$(BUILD)/signoff/tile/parasitics/FF.spef \
 	TIMING_CLUSTER_SPEF_SS=$(BUILD)/signoff/cluster/parasitics/SS.spef TIMING_CLUSTER_SPEF_FF=$(BUILD)/signoff/cluster/parasitics/FF.spef
 
-.PHONY: signoff signoff-tile signoff-cluster signoff-cluster_eco
+.PHONY: signoff signoff-tile signoff-cluster signoff-cluster_eco signoff-cluster_metal signoff-cluster_eco_metal
 SIGNOFF_FLAGS ?=
-signoff_revisions := cluster $(if $(wildcard signoff/cluster_eco.toml),cluster_eco)
+signoff_revisions := cluster $(if $(wildcard signoff/cluster_eco.toml),cluster_eco) \
+	$(if $(wildcard eco/metal.mk),cluster_metal cluster_eco_metal)
 
-# The tile runs first, because each cluster revision's levels check reads the tile's run, and the two
-# revisions then run side by side. Every step runs, and the failed ones are listed at the end.
-signoff: views-tile finish-cluster $(if $(wildcard eco/eco.mk),eco-cluster) views
+# The tile runs first, because each cluster revision's levels check reads the tile's run, and the
+# cluster revisions then run side by side. Every step runs, and the failed ones are listed at the end.
+signoff: views-tile finish-cluster $(if $(wildcard eco/eco.mk),eco-cluster) \
+		$(if $(wildcard eco/metal.mk),metal-source synth-metal metal-cluster metal-cluster-eco) views
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
 	$(MAKE) signoff-tile
-	$(MAKE) -j 2 $(addprefix signoff-,$(signoff_revisions))
+	$(MAKE) -j 4 $(addprefix signoff-,$(signoff_revisions))
 	$(MAKE) own-checks $(final_checks) || echo own-checks >> $(BUILD)/signoff.failed
 	$(MAKE) check-views || echo check-views >> $(BUILD)/signoff.failed
+	$(if $(wildcard eco/metal.mk),$(MAKE) own-checks-metal || echo own-checks-metal >> $(BUILD)/signoff.failed)
+	$(if $(wildcard eco/metal.mk),$(MAKE) check-views-metal || echo check-views-metal >> $(BUILD)/signoff.failed)
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "signoff: FAIL:" $$(cat $(BUILD)/signoff.failed); exit 1; fi
 	@echo "signoff: every level and own check passed"
 
-signoff-tile signoff-cluster signoff-cluster_eco: signoff-%:
+signoff-tile signoff-cluster signoff-cluster_eco signoff-cluster_metal signoff-cluster_eco_metal: signoff-%:
 	@echo "signoff: $*, log in $(BUILD)/signoff_$*.log"
 	@signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$*.toml > $(BUILD)/signoff_$*.log 2>&1 \
 		|| echo $* >> $(BUILD)/signoff.failed; grep -h "^SIGNOFF\|^FAIL\|^ERROR" $(BUILD)/signoff_$*.log

@@ -32,6 +32,7 @@ TIMING_CLUSTER_NETLIST ?= $(CHECK_CLUSTER_NETLIST)
 TIMING_CLUSTER_SPEF_SS ?= $(CHECKS)/cluster/$(CHECK_STAGE).spef
 TIMING_CLUSTER_SPEF_FF ?= $(CHECKS)/cluster/$(CHECK_STAGE).spef
 TIMING_CLOCKS ?= $(if $(filter 3_place,$(CHECK_STAGE)),ideal,propagated)
+TIMING_CLUSTER_SDC ?= constraints/cluster_func.sdc
 TIMING_FLAVOURS ?= $(sort LVT $(TILE_FLAVOURS) $(CLUSTER_FLAVOURS))
 
 own_checks := check-scan-tile check-scan-cluster check-reset-tile check-reset-cluster check-reset-tile-netlist \
@@ -82,8 +83,10 @@ reset_x = $(PYTHON) check/reset_x --models $(CELL_MODELS) --simulator '$(SIMULAT
 check-reset-tile: $(CELL_MODELS)
 	$(reset_x) --design designs/tile.json --bench tests/reset/tile_reset_tb.sv --work $(CHECKS)/tile_rtl
 
+RESET_CLUSTER_DESIGN ?= designs/cluster.json
+
 check-reset-cluster: $(CELL_MODELS)
-	$(reset_x) --design designs/cluster.json --bench tests/reset/cluster_reset_tb.sv --work $(CHECKS)/cluster_rtl
+	$(reset_x) --design $(RESET_CLUSTER_DESIGN) --bench tests/reset/cluster_reset_tb.sv --work $(CHECKS)/cluster_rtl
 
 check-reset-tile-netlist: $(CELL_MODELS) $(call exported,$(CHECK_TILE_NETLIST))
 	$(reset_x) --netlist $(CHECK_TILE_NETLIST) --bench tests/reset/tile_reset_tb.sv --work $(CHECKS)/tile
@@ -101,7 +104,7 @@ check-sram-ports: $(CELL_MODELS)
 		--work $(CHECKS)/sram_ports $(if $(SRAM_PORT_CASE),--case $(SRAM_PORT_CASE))
 
 # Flat timing of both levels at the slow and fast corners
-flat_timing = TILE_NETLIST=$(TIMING_TILE_NETLIST) CLUSTER_NETLIST=$(TIMING_CLUSTER_NETLIST) CLOCKS=$(TIMING_CLOCKS) \
+flat_timing = TILE_NETLIST=$(TIMING_TILE_NETLIST) CLUSTER_NETLIST=$(TIMING_CLUSTER_NETLIST) CLOCKS=$(TIMING_CLOCKS) CLUSTER_SDC=$(TIMING_CLUSTER_SDC) \
 	FLAVOURS='$(TIMING_FLAVOURS)' timeout $(CHECK_TIMEOUT) $(LAYOUT)
 timing_inputs = $(TIMING_TILE_NETLIST) $(TIMING_TILE_SPEF_SS) $(TIMING_TILE_SPEF_FF) \
 	$(TIMING_CLUSTER_NETLIST) $(TIMING_CLUSTER_SPEF_SS) $(TIMING_CLUSTER_SPEF_FF)

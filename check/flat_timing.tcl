@@ -44,7 +44,7 @@ foreach tile $tiles {
 if {$::env(CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
 }
-read_sdc constraints/cluster_func.sdc
+read_sdc [expr {[info exists ::env(CLUSTER_SDC)] ? $::env(CLUSTER_SDC) : "constraints/cluster_func.sdc"}]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 if {$::env(CLOCKS) eq "propagated"} {
