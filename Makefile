@@ -11,10 +11,10 @@ include tools/tools.mk
 all: place-tile
 
 # Checks of every landing
-# The benches of both levels and the flow's checks run side by side.
+# The benches of both levels and of the metal revisions, and the flow's checks, run side by side.
 .PHONY: ci-flow
 ci:
-	$(MAKE) -j 3 bench-tile $(if $(wildcard signoff/cluster.toml),bench-cluster) ci-flow
+	$(MAKE) -j 4 bench-tile $(if $(wildcard signoff/cluster.toml),bench-cluster) $(if $(wildcard eco/metal.mk),bench-metal) ci-flow
 
 ci-flow:
 	$(MAKE) ci-place equivalence-tile check-floorplan early

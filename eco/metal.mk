@@ -1,6 +1,6 @@
 # Metal-only revisions
 
-.PHONY: metal-layers metal-source synth-metal metal-cluster metal-cluster-eco views-cluster_metal views-cluster_eco_metal \
+.PHONY: bench-metal metal-layers metal-source synth-metal metal-cluster metal-cluster-eco views-cluster_metal views-cluster_eco_metal \
 	equivalence-cluster-metal equivalence-cluster-eco-metal check-views-metal own-checks-metal check-metal-bench-fails
 
 # Patched copy of the RTL, model and bench
@@ -124,3 +124,10 @@ metal-layers: $(BUILD)/cluster_metal/6_final.gds $(BUILD)/cluster_eco_metal/6_fi
 		$(CLUSTER)/6_final.gds $(BUILD)/cluster_metal/6_final.gds | tee $(BUILD)/cluster_metal/layer_changes.txt | tail -1
 	$(KLAYOUT_PYTHON) eco/layer_changes.py --technology $(METAL_TECHNOLOGY) --threads $(THREADS) \
 		$(ECO)/6_final.gds $(BUILD)/cluster_eco_metal/6_final.gds | tee $(BUILD)/cluster_eco_metal/layer_changes.txt | tail -1
+
+# Bench of the metal revisions in CI
+# The patched bench runs on the patched RTL, as sign-off's bench check runs it.
+bench-metal: $(METAL)/source.done
+	@mkdir -p $(BUILD)
+	signoff run -j $(THREADS) signoff/cluster_metal.toml --only lock,design,bench > $(BUILD)/bench_cluster_metal.log 2>&1; \
+		status=$$?; tail -n 40 $(BUILD)/bench_cluster_metal.log; exit $$status
