@@ -5,8 +5,10 @@ The plan was reviewed before any design work by working concrete cases
 through it step by step. Rows AR-1 to AR-10 are the faults found in that
 review and rows SR-1 to SR-4 those of a second review. Rows LR-1 to LR-7
 come from a reading of the first routed layouts, their constraints, scripts
-and run records, and rows RR-1 to RR-3 from a review of release 1.1. Both
-are listed in their own tables below. Each fix is part of
+and run records, and rows RR-1 to RR-3 from a review of release 1.1. Row
+RR-4 is a fault of release 1.2, and rows RV-1 to RV-8 come from a review of
+its planned metal fix by a reader who had only the specification, the
+interface and the plan. These are listed in their own tables below. Each fix is part of
 "Isfahan-NPU specification" and "Isfahan-NPU interface", and each row names
 the bench run or flow record that covers it. No requirement was eased.
 
@@ -334,3 +336,109 @@ or an untested reset case would cost.
        rule that the acknowledge holds until the request falls, 11 times.
      - ``make check-ack-fault`` (in CI); the cluster's extra bench run
        reset_safety in release 3
+
+Metal fix review
+----------------
+
+RR-4 was found in release 1.2. Its fix was planned as a metal-only change
+through the spares, and the plan was then worked through case by case before
+the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-4
+     - One ``CONFIG`` packet with ``ERR_ENABLE`` = 0, corrupted upstream or
+       sent by faulty software, disables all nine sources. A tile that
+       discards every layer tile, or a stream of broken packets, then
+       raises nothing at ``err_``, and the safety island never learns that
+       reporting is off.
+     - High
+     - In the metal revisions source 8 is always enabled, and a ``CONFIG``
+       that clears a set enable of tiles 0 to 7 counts one source-8 event.
+       The base revisions keep release 1.2's behaviour, listed as an
+       erratum with a self-test workaround in the integration notes.
+     - Bench run error_enable on the patched copy, which fails on the RTL
+       of release 1.2 with 25 broken rules (``make check-metal-bench-fails``,
+       in CI); sign-off of ``cluster_metal`` and ``cluster_eco_metal``
+   * - RV-1
+     - The plan timed only the four gates after ``config_write``. The
+       enable bits' next values carry the core reset, which arrives at
+       about 900 ps at SS, and pass seven spare gates with wires of up to
+       75 um. The first layout missed setup by 85.4 ps on bit 1, which the
+       plan had tapped after three buffers and sent to the far group.
+     - High
+     - Each bit is tapped at the earliest copy of its next value on M1 to
+       M4 and joins the group nearest that copy's driver. The slowest
+       branch now has +56.0 ps at SS in ``cluster_metal``.
+     - Sign-off slack of both metal revisions; runs/metal_1.rst
+   * - RV-2
+     - The fix takes every ``NOR2x1`` and ``OAI22x1`` of groups 03 to 05 and
+       the ``AOI22x1`` of group 03, so around the decoder the nearest such
+       spare lies up to 76 um away, against 27.75 um in the base.
+     - Medium
+     - No change to the fix, which needs these kinds where the decoder
+       lies. The spares left and their reach are listed in the integration
+       notes and printed by the spare check of each metal revision.
+     - ``make check-spares-metal``, ``check-spares-eco-metal``
+   * - RV-3
+     - A clearing write shows at ``err_`` exactly as one packet error, and
+       the record cannot say which tiles were disabled, so the island is
+       told that something happened but not that reporting is off.
+     - High
+     - A metal change cannot add a record field. The interface defines a
+       source-8 event of the metal revisions as a packet error or a
+       clearing write, and asks the island to write ``ERR_ENABLE`` again on
+       every one, which is silent when nothing was lost.
+     - Bench run error_enable (each clear gives one source-8 event and the
+       cleared tile's later discards are dropped)
+   * - RV-4
+     - Once source 8 has counted 255 in a record, a clearing write adds
+       nothing that the record shows.
+     - Medium
+     - The interface asks the island to treat a count of 255 as a loss of
+       coverage too.
+     - Bench run error_enable, saturation case (254 and 255)
+   * - RV-5
+     - The interface said that bit 8 enables the decoder and that source 8
+       counts packet errors only, so a bench written from it flags the new
+       behaviour, and the specification named no metal revision.
+     - Medium
+     - The interface gives both rule sets side by side, the specification
+       describes the metal revisions and their patched RTL, and the
+       integration notes say which revision to order.
+     - Equivalence of both metal netlists with the patched RTL (sign-off
+       equiv and rtl, ``make equivalence-cluster-metal``)
+   * - RV-6
+     - The cycle of the event and of the new value are not visible at the
+       ports, and a launch depends on the asynchronous safety clock.
+     - Medium
+     - The interface gives the cycle of both relative to the header's
+       transfer at ``in_`` and a table of outcomes. The bench sweeps the
+       write against a discard and a core reset and checks each outcome
+       from the records, relative to a packet error sent the same way.
+     - Bench run error_enable (three sweeps of the write against a
+       discard, across the launch and the drop boundary, and a core reset
+       swept from 4 cycles before the write to 48 after)
+   * - RV-7
+     - The plan did not state the polarity of the tied chain input, and a
+       tie of the wrong value would disable source 8 for good.
+     - Low
+     - The script follows the chain from the flop's inverted output, so
+       the tie is low. The proof would fail on the other value.
+     - ``make equivalence-cluster-metal`` and ``-eco-metal``, EQUIVALENT
+   * - RV-8
+     - The specification placed the collector in the spine, where the
+       layout has it in the channel below the spine's centre.
+     - Low
+     - The specification now says where it stands. The path from the
+       decoder to the collector is registered at both ends and timed by
+       sign-off as before.
+     - Sign-off slack of every cluster revision
+

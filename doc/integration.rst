@@ -9,10 +9,11 @@ reset behaviour are given in "Isfahan-NPU interface", and its floorplan and
 budgets are derived in "Isfahan-NPU specification". These notes collect
 what you need to place, connect and time it.
 
-Two revisions ship. The base revision has the result pins on the north
-edge. The ECO revision (``cluster_eco``) moves them to the east edge and
-tightens the stream budgets, and is the one to use with the revised SoC
-floorplan.
+The base revision has the result pins on the north edge. The ECO revision
+(``cluster_eco``) moves them to the east edge and tightens the stream
+budgets, and is the one to use with the revised SoC floorplan. Each of the
+two also ships as a metal revision that fixes the error enable (see
+`Revisions`_).
 
 Views
 -----
@@ -320,6 +321,89 @@ revision, both on the path from ``out_ready`` to a clock gate's enable
      - 65.4 ps
      - 31.6 ps
      - 59.8 ps
+
+Revisions
+---------
+
+Four revisions of the cluster ship. They share the tile layouts, the
+outline, the clocks, the resets and the scan chains, and differ in the
+result pins and budgets and in the error enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 28 30
+
+   * - Revision
+     - Made from
+     - Result pins and budgets
+     - Error enable
+   * - ``cluster``
+     - RTL of release 1.2
+     - North edge, 356 ps
+     - Release 1.2 (erratum below)
+   * - ``cluster_eco``
+     - Routed ``cluster``
+     - East edge, 462 ps in, 445 ps out
+     - Release 1.2 (erratum below)
+   * - ``cluster_metal``
+     - Routed ``cluster``, metal only
+     - As ``cluster``
+     - No ``CONFIG`` packet can silence reporting
+   * - ``cluster_eco_metal``
+     - Routed ``cluster_eco``, metal only
+     - As ``cluster_eco``
+     - No ``CONFIG`` packet can silence reporting
+
+Choose the edge and budgets from your floorplan, and then take the metal
+revision of that pair unless you need the behaviour of release 1.2. No port
+or register tells the revisions apart, so the part number must.
+
+Erratum of ``cluster`` and ``cluster_eco``. One ``CONFIG`` packet that
+clears ``ERR_ENABLE``, whether corrupted upstream or sent by faulty software,
+silences every error source, the decoder's packet errors included, and no
+record tells the safety island. As a workaround, have the safety island send
+a checker self-test packet to each tile at a fixed interval and expect its
+discard in a record. A missing record then shows that reporting is off, and
+you restore it with a ``CONFIG`` packet or a core reset. "Isfahan-NPU
+interface" (section Error enable in the metal revisions) gives the rule of
+the metal revisions, and what a source-8 event means there.
+
+Each metal revision keeps every cell of its start in the same place and of
+the same master, and changes only wires and vias. The XOR of its stream with
+its start's (``make metal-layers``) finds changes on M2, M3 and M4 and on
+V1, V2 and V3, so a metal revision needs these six masks remade. M1, V4 and
+every layer above it are the same, and sign-off holds them (runs/metal_1.rst).
+
+The fix takes 14 spares, the same in both metal revisions. The table lists
+them and what each group has left. Every other group keeps its 13 cells, and
+group 08's tie-low still ties its group's free inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Group
+     - Used
+     - Left
+   * - 03
+     - ``OAI22x1``, ``NAND2x1``, two ``NOR2x1``, ``AOI22x1``, ``INVx2``
+     - ``NAND2x1``, ``INVx2``, ``XOR2x1``, ``BUFx4``, ``SDFHx1``, both ties
+   * - 04
+     - ``OAI22x1``, ``NAND2x1``, two ``NOR2x1``
+     - ``NAND2x1``, two ``INVx2``, ``AOI22x1``, ``XOR2x1``, ``BUFx4``,
+       ``SDFHx1``, both ties
+   * - 05
+     - ``OAI22x1``, two ``NOR2x1``
+     - Two ``NAND2x1``, two ``INVx2``, ``AOI22x1``, ``XOR2x1``, ``BUFx4``,
+       ``SDFHx1``, both ties
+   * - 08
+     - ``TIELOx1`` (its output now also ties one buffer input)
+     - Every logic cell and the tie-high
+
+Around the decoder, between x = 100 um and 215 um on the spine, the nearest
+free ``NOR2x1`` or ``OAI22x1`` now lies up to 76 um away and the nearest
+``AOI22x1`` up to 40 um, against 27.75 um in the base. A later fix there
+needs longer wires or a free cell of another kind.
 
 Spare cells
 -----------

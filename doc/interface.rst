@@ -153,7 +153,7 @@ The cluster has one register.
      - Function
    * - ``ERR_ENABLE[8:0]``
      - ``0x1FF``
-     - Bit ``s`` enables error source ``s`` (tiles 0 to 7, decoder 8). The enable applies when an event happens: events of a disabled source are neither counted nor reported, and counts collected before the source was disabled are still reported.
+     - Bit ``s`` enables error source ``s`` (tiles 0 to 7, decoder 8). The enable applies when an event happens: events of a disabled source are neither counted nor reported, and counts collected before the source was disabled are still reported. In the metal revisions bit 8 has no effect (see `Error enable in the metal revisions`_).
 
 Tile packets
 ------------
@@ -233,7 +233,9 @@ Packet errors and recovery
 --------------------------
 
 The decoder counts one event of source 8 for each packet error, however
-many of the checks a packet fails. What happens
+many of the checks a packet fails. The metal revisions also count one for a
+``CONFIG`` packet that clears a tile's enable (see `Error enable in the metal
+revisions`_). What happens
 next depends on the beat at which the error is found:
 
 * On the header beat, nothing reaches a tile.
@@ -365,6 +367,89 @@ uncounted. The safety side presents one record at a time on ``err_``.
 
 A record takes about 25 core cycles to cross. The counts in successive
 records add up to the number of events, until one saturates.
+
+Error enable in the metal revisions
+-----------------------------------
+
+The cluster ships in four revisions. The base revision (``cluster``) and the
+integration ECO revision (``cluster_eco``) follow the rules above, so one
+``CONFIG`` packet with ``ERR_ENABLE`` = 0 silences all nine sources, the
+decoder's own packet errors included, and nothing tells the safety island.
+The metal revisions (``cluster_metal``, made from ``cluster``, and
+``cluster_eco_metal``, made from ``cluster_eco``) change two rules, so that
+no ``CONFIG`` packet can turn reporting off without a record that shows it.
+Everything else, the ports and the record layout included, is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Case
+     - ``cluster``, ``cluster_eco``
+     - ``cluster_metal``, ``cluster_eco_metal``
+   * - Packet error
+     - One event of source 8 while ``ERR_ENABLE`` bit 8 is set
+     - One event of source 8. Bit 8 is still written but has no effect.
+   * - ``CONFIG`` that clears one or more enables of tiles 0 to 7 that were set
+     - No event
+     - One event of source 8, however many bits it clears
+   * - ``CONFIG`` that only sets bits, writes the value it finds, or changes bit 8 alone
+     - No event
+     - No event
+   * - ``CONFIG`` whose header fails a check
+     - One packet error, and nothing is written
+     - One packet error, and nothing is written
+   * - ``CONFIG`` that the decoder drops after a reset or a packet error
+     - Nothing is written
+     - Nothing is written, and no event
+
+A source-8 event therefore means a packet error or a write that cleared a
+tile's enable, and the record does not say which. Treat every source-8 event
+as a possible loss of tile coverage and write ``ERR_ENABLE`` again with the
+value you intend. A write that only sets bits or repeats the value raises no
+event, so the rewrite is silent when nothing was lost. Once the count of
+source 8 has saturated at 255 within one record, a further clearing write
+shows only in the flag that is already set, so treat a record with a count of
+255 as a loss of coverage too.
+
+The new enables and the event take effect together. If the decoder takes the
+``CONFIG`` header beat in cycle ``c``, both are registered at the end of
+cycle ``c``. The collector sees the event in cycle ``c+1`` and counts it at
+the end of that cycle, and from cycle ``c+1`` on the new enables gate the
+tile sources. With the decoder waiting for a header, a header transferred at
+``in_`` at one rising edge of ``clk_core`` is taken two edges later, and its
+event is counted at the third edge. The table gives the outcome where the
+write meets other events.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Other event
+     - Outcome
+   * - A record is launched in cycle ``c+1``
+     - The launch takes the events of its own cycle into the new flags and
+       counts, so the write's event is in the next record. It is never lost
+       and never in two records.
+   * - A record is launched in cycle ``c`` or earlier, or in ``c+2`` or later
+     - The event is in the first record launched after cycle ``c+1``.
+   * - A packet error in the beat before or after the header
+     - Each is one event, so source 8 counts two.
+   * - A packet error in the header beat itself
+     - The header is not a write (see the table above), so there is one event.
+   * - A discard of a tile whose bit the write clears
+     - Counted if it reaches the collector in cycle ``c`` or earlier, dropped
+       from cycle ``c+1`` on.
+   * - A core reset before the header is taken
+     - Nothing is written and no event is counted. ``ERR_ENABLE`` is
+       ``0x1FF`` after the reset.
+   * - A core reset after the header is taken
+     - The collector's flags and counts are cleared, so the event can be
+       lost, but ``ERR_ENABLE`` returns to ``0x1FF``, so no tile is left
+       disabled.
+
+No port tells the revisions apart. Order the one whose behaviour you need,
+as "Isfahan-NPU integration notes" (section Revisions) describes.
 
 Resets
 ------

@@ -131,3 +131,39 @@ bench-metal: $(METAL)/source.done
 	@mkdir -p $(BUILD)
 	signoff run -j $(THREADS) signoff/cluster_metal.toml --only lock,design,bench > $(BUILD)/bench_cluster_metal.log 2>&1; \
 		status=$$?; tail -n 40 $(BUILD)/bench_cluster_metal.log; exit $$status
+
+# The new bench case on the RTL of release 1.2
+# The patched bench must fail on the frozen RTL, at a named rule, and pass on the patched copy.
+METAL_RULE_RUN := +test=error_enable
+METAL_RULE_FOLDER := $(BUILD)/faults/error_enable
+metal_bench_files = $(CELL_MODELS) $(sort $(wildcard tb/macros/*.sv)) $(1) $(addprefix $(METAL_SOURCE)/,model/npu_tile_model_pkg.sv \
+	model/npu_cluster_model_pkg.sv tb/cluster/npu_cluster_tb_pkg.sv tb/cluster/npu_cluster_tb.sv)
+
+# $(call metal_rule_bench,FOLDER,RTL FILES,WHAT)
+define metal_rule_bench
+	@mkdir -p $(1)
+	@printf '%s\n' $(call metal_bench_files,$(2)) > $(1)/bench.f
+	@echo "metal: $(3), $(METAL_RULE_RUN), log in $(1)/bench.log"
+	@timeout $(FAULT_TIMEOUT) $(subst {top},npu_cluster_tb,$(subst {files},$(1)/bench.f,$(SIMULATE))) $(METAL_RULE_RUN) \
+		> $(1)/bench.log 2>&1; echo $$? > $(1)/bench.status
+endef
+
+check-metal-bench-fails: $(CELL_MODELS) $(METAL)/source.done
+	@rm -rf $(METAL_RULE_FOLDER)
+	$(call metal_rule_bench,$(METAL_RULE_FOLDER)/release,$(CLUSTER_RTL),RTL of release 1.2)
+	$(call metal_rule_bench,$(METAL_RULE_FOLDER)/patched,$(METAL_RTL),patched RTL)
+	@log=$(METAL_RULE_FOLDER)/release/bench.log; \
+	grep "ERROR error_enable: RULE" $$log | head -n 3 | cut -c1-200 | sed 's/^/  /'; \
+	if grep -qx "BENCH FAIL" $$log && grep -q "ERROR error_enable: RULE" $$log; then \
+		echo "metal: RTL of release 1.2 failed, $$(grep -c "ERROR error_enable: RULE" $$log) broken rules"; \
+	else \
+		echo "metal: RTL of release 1.2 was not caught"; touch $(METAL_RULE_FOLDER)/failed; \
+	fi; \
+	log=$(METAL_RULE_FOLDER)/patched/bench.log; \
+	if [ "$$(cat $(METAL_RULE_FOLDER)/patched/bench.status)" = 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "ERROR" $$log; then \
+		echo "metal: patched RTL passed"; \
+	else \
+		grep "ERROR\|BENCH" $$log | head -n 3 | sed 's/^/  /'; echo "metal: patched RTL did not pass"; touch $(METAL_RULE_FOLDER)/failed; \
+	fi
+	@if [ -e $(METAL_RULE_FOLDER)/failed ]; then echo "metal: check-metal-bench-fails FAIL"; exit 1; fi
+	@echo "metal: check-metal-bench-fails PASS"
