@@ -1,6 +1,6 @@
 # Metal-only revisions
 
-.PHONY: bench-metal metal-layers metal-source synth-metal metal-cluster metal-cluster-eco views-cluster_metal views-cluster_eco_metal \
+.PHONY: bench-metal metal-layers metal-paths metal-source synth-metal metal-cluster metal-cluster-eco views-cluster_metal views-cluster_eco_metal \
 	equivalence-cluster-metal equivalence-cluster-eco-metal check-views-metal own-checks-metal check-metal-bench-fails
 
 # Patched copy of the RTL, model and bench
@@ -167,3 +167,25 @@ check-metal-bench-fails: $(CELL_MODELS) $(METAL)/source.done
 	fi
 	@if [ -e $(METAL_RULE_FOLDER)/failed ]; then echo "metal: check-metal-bench-fails FAIL"; exit 1; fi
 	@echo "metal: check-metal-bench-fails PASS"
+
+# Slack of the paths through each metal fix at every corner, on its sign-off run's parasitics
+metal-paths:
+	@for revision in cluster_metal cluster_eco_metal; do \
+		sdc=$(CLUSTER_SDC); [ $$revision = cluster_eco_metal ] && sdc=eco/cluster_eco_func.sdc; \
+		for corner in SS TT FF; do \
+			BUILD_DIR=$(BUILD)/$$revision CORNER=$$corner SDC=$$sdc SPEF=$(BUILD)/signoff/$$revision/parasitics/$$corner.spef \
+			TILE_LIBERTY=$(TILE)/views/npu_tile_$$corner.lib FLAVOURS='$(CLUSTER_FLAVOURS)' \
+			$(LAYOUT) -log $(BUILD)/$$revision/paths_$$corner.log eco/metal_paths.tcl > /dev/null \
+			|| { grep -h "^fix paths:" $(BUILD)/$$revision/paths_$$corner.log; exit 1; }; \
+			grep -h "^fix paths:" $(BUILD)/$$revision/paths_$$corner.log | sed "s/^fix paths:/fix paths: $$revision/"; \
+		done; \
+	done
+
+# Picture of the fix's wires in cluster_metal, over the held wires of M2 to M4
+runs/cluster_metal_fix.png: eco/metal_picture.py | $(BUILD)/cluster_metal/6_final.gds
+	PICTURE_BEFORE=$(CLUSTER)/6_final.gds PICTURE_AFTER=$(BUILD)/cluster_metal/6_final.gds PICTURE_TECHNOLOGY=$(METAL_TECHNOLOGY) \
+		PICTURE_RESOLUTION=0.15 PICTURE_OUTPUT=$@ klayout -b -r eco/metal_picture.py > $(BUILD)/cluster_metal/picture.log 2>&1 \
+		|| { tail -5 $(BUILD)/cluster_metal/picture.log; exit 1; }
+	@grep -h "^picture:" $(BUILD)/cluster_metal/picture.log
+
+pictures: runs/cluster_metal_fix.png
