@@ -44,7 +44,22 @@ foreach tile $tiles {
 if {$::env(CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
 }
+# Read the port budgets as sign-off sets them
+# The SDC counts each budget from the register nearest the mean clock arrival of the registers that it
+# finds. Sign-off times the tiles as views, so it finds the top's registers alone, while here every tile
+# register is found too. On cluster_eco_metal that picked a tile register whose early arrival at FF was
+# 13 ps later, and the result outputs failed hold by 4.1 ps, so the tiles' registers are hidden while the
+# SDC is read.
+rename all_registers all_registers_flat
+proc all_registers {args} {
+    lmap object [all_registers_flat {*}$args] {
+        if {[string match {g_tile\[*\].u_tile/*} [get_full_name $object]]} continue
+        set object
+    }
+}
 read_sdc [expr {[info exists ::env(CLUSTER_SDC)] ? $::env(CLUSTER_SDC) : "constraints/cluster_func.sdc"}]
+rename all_registers {}
+rename all_registers_flat all_registers
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 if {$::env(CLOCKS) eq "propagated"} {
