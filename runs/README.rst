@@ -305,3 +305,11 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      -
      - 0
      - tile 147 of 192 windows judged, cluster 995 of 1,836, ECO 550
+   * - `Metal 1 <metal_1.rst>`_
+     - error enable fix wired through 14 spares on both routed cluster databases; trial failed setup by 85.4 ps, then regrouped; whole runs of the four cluster revisions and the tile with ``--record``
+     - +56.0 ps (metal), +12.9 ps (ECO metal); tile +43.0, cluster +102.5, ECO +12.7 ps
+     - 0
+     - +9.4 ps, +9.4 ps
+     - 0
+     - 0
+     - SIGNOFF PASS for all five; 37 nets touched, 698.0 um of wire added, masks M2 to M4 and V1 to V3

@@ -27,6 +27,34 @@ cluster_eco,setup_slack_ns,0.012702
 cluster_eco,synth_cells,14336
 cluster_eco,timed_endpoints,24800
 cluster_eco,wire_length_um,368314
+cluster_eco_metal,bench_effective_gmacs,144.01
+cluster_eco_metal,cell_area_um2,3792.71
+cluster_eco_metal,core_area_um2,168316
+cluster_eco_metal,die_area_um2,176523
+cluster_eco_metal,excepted_endpoints,632
+cluster_eco_metal,exceptions,16
+cluster_eco_metal,hold_slack_ns,0.009443
+cluster_eco_metal,max_delays_ns,0.8888
+cluster_eco_metal,period_ns,0.8888
+cluster_eco_metal,power_mw,583.287
+cluster_eco_metal,setup_slack_ns,0.012916
+cluster_eco_metal,synth_cells,14354
+cluster_eco_metal,timed_endpoints,24800
+cluster_eco_metal,wire_length_um,369009
+cluster_metal,bench_effective_gmacs,144.01
+cluster_metal,cell_area_um2,3920.71
+cluster_metal,core_area_um2,168316
+cluster_metal,die_area_um2,176523
+cluster_metal,excepted_endpoints,632
+cluster_metal,exceptions,16
+cluster_metal,hold_slack_ns,0.009443
+cluster_metal,max_delays_ns,0.8888
+cluster_metal,period_ns,0.8888
+cluster_metal,power_mw,583.526
+cluster_metal,setup_slack_ns,0.05604
+cluster_metal,synth_cells,14354
+cluster_metal,timed_endpoints,24800
+cluster_metal,wire_length_um,410882
 tile,bench_effective_gmacs,18.002
 tile,bench_release_cycles,9
 tile,cell_area_um2,3572.95
