@@ -377,7 +377,7 @@ the patch was written.
      - Each bit is tapped at the earliest copy of its next value on M1 to
        M4 and joins the group nearest that copy's driver. The slowest
        branch now has +56.0 ps at SS in ``cluster_metal``.
-     - Sign-off slack of both metal revisions; runs/metal_1.rst
+     - Sign-off slack of both metal revisions; the Metal 1 record in runs/
    * - RV-2
      - The fix takes every ``NOR2x1`` and ``OAI22x1`` of groups 03 to 05 and
        the ``AOI22x1`` of group 03, so around the decoder the nearest such

@@ -361,10 +361,11 @@ or register tells the revisions apart, so the part number must.
 Erratum of ``cluster`` and ``cluster_eco``. One ``CONFIG`` packet that
 clears ``ERR_ENABLE``, whether corrupted upstream or sent by faulty software,
 silences every error source, the decoder's packet errors included, and no
-record tells the safety island. As a workaround, have the safety island send
-a checker self-test packet to each tile at a fixed interval and expect its
-discard in a record. A missing record then shows that reporting is off, and
-you restore it with a ``CONFIG`` packet or a core reset. "Isfahan-NPU
+record tells the safety island. As a workaround, have the host send a
+checker self-test packet to each tile at a fixed interval, and have the
+safety island expect that tile's discard in a record within a set time. A
+missing record then shows that reporting is off, and you restore it with a
+``CONFIG`` packet or a core reset. "Isfahan-NPU
 interface" (section Error enable in the metal revisions) gives the rule of
 the metal revisions, and what a source-8 event means there.
 
@@ -372,7 +373,8 @@ Each metal revision keeps every cell of its start in the same place and of
 the same master, and changes only wires and vias. The XOR of its stream with
 its start's (``make metal-layers``) finds changes on M2, M3 and M4 and on
 V1, V2 and V3, so a metal revision needs these six masks remade. M1, V4 and
-every layer above it are the same, and sign-off holds them (runs/metal_1.rst).
+every layer above it are the same, and sign-off holds them (the Metal 1
+record in runs/).
 
 The fix takes 14 spares, the same in both metal revisions. The table lists
 them and what each group has left. Every other group keeps its 13 cells, and

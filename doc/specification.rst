@@ -1202,7 +1202,7 @@ slowest branch starts there and passes seven spare gates. Sign-off gives
 ``cluster_metal`` a worst setup slack of +56.0 ps at SS on that branch, where
 the base has +102.5 ps, and ``cluster_eco_metal`` keeps the ECO revision's
 worst path, from ``out_ready``, at +12.9 ps. Both hold at FF with +9.4 ps, as
-their starts do (runs/metal_1.rst).
+their starts do (the Metal 1 record in runs/).
 
 The fix uses 14 of the 351 spares of the cluster. Groups 03, 04 and 05 have
 no ``OAI22x1`` and no ``NOR2x1`` left, and group 03 no ``NAND2x1`` and no

@@ -313,3 +313,11 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      - 0
      - 0
      - SIGNOFF PASS for all five; 37 nets touched, 698.0 um of wire added, masks M2 to M4 and V1 to V3
+   * - `Release 4 <release_4.rst>`_
+     - release 1.3, make signoff from a clean checkout, release bars, five configurations
+     - +43.0, +102.5, +12.7, +56.0, +12.9 ps
+     - 0
+     - +8.1 ps, +9.4 ps at every cluster revision
+     - 0
+     - 0
+     - SIGNOFF PASS at every level; own checks, metal own checks and views read-back PASS; tile, cluster and ECO layouts equal release 1.2's
