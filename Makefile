@@ -12,11 +12,12 @@ all: place-tile
 
 # Checks of every landing
 # The benches of both levels and of the metal revisions, and the flow's checks, run side by side. The
-# metal bench then runs on the RTL of release 1.2, from the patched copy that its first run made.
+# metal bench then runs on the RTL of release 1.2 and on its planted faults, from the patched copy that
+# its first run made.
 .PHONY: ci-flow
 ci:
 	$(MAKE) -j 4 bench-tile $(if $(wildcard signoff/cluster.toml),bench-cluster) $(if $(wildcard eco/metal.mk),bench-metal) ci-flow
-	$(if $(wildcard eco/metal.mk),$(MAKE) check-metal-bench-fails)
+	$(if $(wildcard eco/metal.mk),$(MAKE) check-metal-bench-fails check-error-enable-faults)
 
 ci-flow:
 	$(MAKE) ci-place equivalence-tile check-floorplan early

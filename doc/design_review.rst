@@ -366,7 +366,9 @@ the patch was written.
        erratum with a self-test workaround in the integration notes.
      - Bench run error_enable on the patched copy, which fails on the RTL
        of release 1.2 with 25 broken rules (``make check-metal-bench-fails``,
-       in CI); sign-off of ``cluster_metal`` and ``cluster_eco_metal``
+       in CI) and on six planted faults of the patch
+       (``make check-error-enable-faults``, in CI); sign-off of
+       ``cluster_metal`` and ``cluster_eco_metal``
    * - RV-1
      - The plan timed only the four gates after ``config_write``. The
        enable bits' next values carry the core reset, which arrives at

@@ -1,7 +1,8 @@
 # Metal-only revisions
 
 .PHONY: bench-metal metal-layers metal-paths metal-source synth-metal metal-cluster metal-cluster-eco views-cluster_metal views-cluster_eco_metal \
-	equivalence-cluster-metal equivalence-cluster-eco-metal check-views-metal own-checks-metal check-metal-bench-fails
+	equivalence-cluster-metal equivalence-cluster-eco-metal check-views-metal own-checks-metal check-metal-bench-fails \
+	check-error-enable-faults
 
 # Patched copy of the RTL, model and bench
 # The frozen sources stay as they are, so that make rebuilds the base revisions from them, and the
@@ -189,3 +190,33 @@ runs/cluster_metal_fix.png: eco/metal_picture.py | $(BUILD)/cluster_metal/6_fina
 	@grep -h "^picture:" $(BUILD)/cluster_metal/picture.log
 
 pictures: runs/cluster_metal_fix.png
+
+# Planted faults of the patched RTL
+# Each patch in tests/cases/error_enable_faults breaks one part of the rule on a copy of the patched RTL,
+# and the new bench run must fail on every one of them at a named rule.
+ENABLE_FAULTS := $(sort $(wildcard tests/cases/error_enable_faults/*.patch))
+ENABLE_FAULT_FOLDER := $(BUILD)/faults/error_enable_planted
+enable_fault_folder = $(ENABLE_FAULT_FOLDER)/$(basename $(notdir $(1)))
+
+define enable_fault
+	@mkdir -p $(call enable_fault_folder,$(1)) && cp -r $(METAL_SOURCE)/rtl $(call enable_fault_folder,$(1))/rtl
+	@patch -s -p1 -d $(call enable_fault_folder,$(1)) < $(1)
+	$(call metal_rule_bench,$(call enable_fault_folder,$(1)),$(addprefix $(call enable_fault_folder,$(1))/,$(CLUSTER_RTL)),planted $(basename $(notdir $(1))))
+
+endef
+
+check-error-enable-faults: $(CELL_MODELS) $(METAL)/source.done
+	@test -n "$(ENABLE_FAULTS)" || { echo "metal: FAIL, no planted faults in tests/cases/error_enable_faults"; exit 1; }
+	@rm -rf $(ENABLE_FAULT_FOLDER)
+	$(foreach patch,$(ENABLE_FAULTS),$(call enable_fault,$(patch)))
+	@missed=; \
+	for patch in $(ENABLE_FAULTS); do \
+		name=$$(basename $$patch .patch); log=$(ENABLE_FAULT_FOLDER)/$$name/bench.log; \
+		if grep -qx "BENCH FAIL" $$log && grep -q "ERROR error_enable: RULE" $$log; then \
+			echo "metal: $$name caught, $$(grep -c "ERROR error_enable: RULE" $$log) broken rules, first: $$(grep -m1 -o "RULE [^:]*" $$log)"; \
+		else \
+			echo "metal: $$name not caught"; missed="$$missed $$name"; \
+		fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "metal: check-error-enable-faults FAIL:$$missed"; exit 1; fi; \
+	echo "metal: check-error-enable-faults PASS, $(words $(ENABLE_FAULTS)) planted faults caught"

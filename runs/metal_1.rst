@@ -109,6 +109,21 @@ patched copy and fails on the RTL of release 1.2 with 25 broken rules
    ERROR error_enable: RULE clear tile 0 (ERR_ENABLE 1ff to 0fe): records give decoder 0, tiles 0 0 0 0 0 0 0 0,
    the rule gives decoder 1, tiles 0 0 0 0 0 0 0 0; records none
 
+Six planted faults of the patched RTL (``tests/cases/error_enable_faults``)
+each make the same run fail (``make check-error-enable-faults``):
+
+::
+
+   metal: any_change caught, 12 broken rules, first: RULE set every bit again (ERR_ENABLE 0fe to 1ff)
+   metal: any_opcode caught, 11 broken rules, first: RULE every source enabled from reset, one discard on every tile under ERR_ENABLE 1ff
+   metal: bit8_cleared caught, 1 broken rules, first: RULE clear bit 8 alone (ERR_ENABLE 17b to 07b)
+   metal: decoder_gated caught, 10 broken rules, first: RULE clear tile 0 (ERR_ENABLE 1ff to 0fe)
+   metal: no_reset_value caught, 25 broken rules, first: RULE every source enabled from reset, one discard on every tile under ERR_ENABLE 1ff
+   metal: written_on_error caught, 3 broken rules, first: RULE after CONFIG of LENGTH 1 with a payload beat, one discard on every tile under ERR_ENABLE 0f0
+
+They stand in for mutants of the changed lines, because sign-off's mutant
+check drew none there: its 50 mutants on the patched copy are the base's.
+
 The patched bench also changes one check of the malformed run, which had
 asserted that bit 8 masks the decoder's packet errors. It now expects the
 packet error written under ``ERR_ENABLE`` 0x0FD to be reported.
