@@ -434,7 +434,7 @@ the patch was written.
      - Low
      - The script follows the chain from the flop's inverted output, so
        the tie is low. The proof would fail on the other value.
-     - ``make equivalence-cluster-metal`` and ``-eco-metal``, EQUIVALENT
+     - ``make equivalence-cluster-metal`` and ``-eco-metal``, both proved
    * - RV-8
      - The specification placed the collector in the spine, where the
        layout has it in the channel below the spine's centre.

@@ -98,9 +98,9 @@ Proofs and benches
 ------------------
 
 ``make equivalence-cluster-metal`` and ``equivalence-cluster-eco-metal``
-prove each routed netlist equal to the patched RTL (EQUIVALENT, 4 s each).
-The same proof of ``cluster_metal`` against the RTL of release 1.2 ends
-NOT-EQUIVALENT, as it must. The bench's new run, error_enable, passes on the
+prove each routed netlist equal to the patched RTL, in 4 s each. The same
+proof of ``cluster_metal`` against the RTL of release 1.2 finds the two
+unequal, as it must. The bench's new run, error_enable, passes on the
 patched copy and fails on the RTL of release 1.2 with 25 broken rules
 (``make check-metal-bench-fails``); its first failure reads:
 
