@@ -77,6 +77,14 @@ input cut from bit 8's chain and the tie-low nets of groups 03, 04, 05 and
 the spares left is 75.5 um for NOR2, 76.0 um for OAI22, 39.8 um for AOI22
 and 37.4 um for the tie-low, and 26.2 um or less for the other kinds.
 
+The picture shows the wires of M2 (blue), M3 (green) and M4 (red) that
+``cluster_metal`` adds or changes, over the held wires of those layers in
+grey, from x = 97.6 um to 324.6 um along the spine (``make pictures``).
+
+.. image:: cluster_metal_fix.png
+   :width: 700
+   :alt: The metal fix's new wires on M2 to M4 along the decoder
+
 ``make metal-layers`` compares each stream with its start's:
 
 ::
