@@ -75,7 +75,8 @@
       "+test=reset_core",
       "+test=reset_safety",
       "+test=reset_both",
-      "+test=bounds"
+      "+test=bounds",
+      "+test=error_enable"
     ],
     "timescale": "1ns/1ps"
   },

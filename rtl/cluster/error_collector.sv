@@ -24,8 +24,9 @@ module error_collector (
   logic        launch;
   logic        record_clk;
 
-  // Drop disabled sources
-  assign enabled = events & err_enable;
+  // Drop disabled tile sources
+  // The decoder's own source is never dropped, so that a write that disables reporting is itself reported.
+  assign enabled = events & {1'b1, err_enable[7:0]};
 
   // Bring the acknowledge into the core clock
   sync_bit u_acknowledge_sync (
