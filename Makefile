@@ -11,13 +11,12 @@ include tools/tools.mk
 all: place-tile
 
 # Checks of every landing
-# The benches of both levels and of the metal revisions, and the flow's checks, run side by side. The
-# metal bench then runs on the RTL of release 1.2 and on its planted faults, from the patched copy that
-# its first run made.
+# The benches of both levels and the flow's checks run side by side. The error enable run then goes
+# on copies of the RTL with release 1.2's rule and with its planted faults.
 .PHONY: ci-flow
 ci:
-	$(MAKE) -j 4 bench-tile $(if $(wildcard signoff/cluster.toml),bench-cluster) $(if $(wildcard eco/metal.mk),bench-metal) ci-flow
-	$(if $(wildcard eco/metal.mk),$(MAKE) check-metal-bench-fails check-error-enable-faults)
+	$(MAKE) -j 4 bench-tile $(if $(wildcard signoff/cluster.toml),bench-cluster) ci-flow
+	$(MAKE) check-error-enable-release12 check-error-enable-faults
 
 ci-flow:
 	$(MAKE) ci-place equivalence-tile check-floorplan early
@@ -157,7 +156,7 @@ FORCE:
 -include eco/eco.mk
 -include flow/views.mk
 -include tb/faults.mk
--include eco/metal.mk
+-include tests/error_enable.mk
 
 # Sign-off of every level, ECO included, and the project's own checks on the final layouts
 # Each level's run writes build/signoff/NAME, whose extracted parasitics the flat timing reads.
@@ -165,26 +164,22 @@ final_checks = CHECK_STAGE=6_final \
 	TIMING_TILE_SPEF_SS=$(BUILD)/signoff/tile/parasitics/SS.spef TIMING_TILE_SPEF_FF=$(BUILD)/signoff/tile/parasitics/FF.spef \
 	TIMING_CLUSTER_SPEF_SS=$(BUILD)/signoff/cluster/parasitics/SS.spef TIMING_CLUSTER_SPEF_FF=$(BUILD)/signoff/cluster/parasitics/FF.spef
 
-.PHONY: signoff signoff-tile signoff-cluster signoff-cluster_eco signoff-cluster_metal signoff-cluster_eco_metal
+.PHONY: signoff signoff-tile signoff-cluster signoff-cluster_eco
 SIGNOFF_FLAGS ?=
-signoff_revisions := cluster $(if $(wildcard signoff/cluster_eco.toml),cluster_eco) \
-	$(if $(wildcard eco/metal.mk),cluster_metal cluster_eco_metal)
+signoff_revisions := cluster $(if $(wildcard signoff/cluster_eco.toml),cluster_eco)
 
 # The tile runs first, because each cluster revision's levels check reads the tile's run, and the
 # cluster revisions then run side by side. Every step runs, and the failed ones are listed at the end.
-signoff: views-tile finish-cluster $(if $(wildcard eco/eco.mk),eco-cluster) \
-		$(if $(wildcard eco/metal.mk),metal-source synth-metal metal-cluster metal-cluster-eco) views
+signoff: views-tile finish-cluster $(if $(wildcard eco/eco.mk),eco-cluster) views
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
 	$(MAKE) signoff-tile
 	$(MAKE) -j 4 $(addprefix signoff-,$(signoff_revisions))
 	$(MAKE) own-checks $(final_checks) || echo own-checks >> $(BUILD)/signoff.failed
 	$(MAKE) check-views || echo check-views >> $(BUILD)/signoff.failed
-	$(if $(wildcard eco/metal.mk),$(MAKE) own-checks-metal || echo own-checks-metal >> $(BUILD)/signoff.failed)
-	$(if $(wildcard eco/metal.mk),$(MAKE) check-views-metal || echo check-views-metal >> $(BUILD)/signoff.failed)
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "signoff: FAIL:" $$(cat $(BUILD)/signoff.failed); exit 1; fi
 	@echo "signoff: every level and own check passed"
 
-signoff-tile signoff-cluster signoff-cluster_eco signoff-cluster_metal signoff-cluster_eco_metal: signoff-%:
+signoff-tile signoff-cluster signoff-cluster_eco: signoff-%:
 	@echo "signoff: $*, log in $(BUILD)/signoff_$*.log"
 	@signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$*.toml > $(BUILD)/signoff_$*.log 2>&1 \
 		|| echo $* >> $(BUILD)/signoff.failed; grep -h "^SIGNOFF\|^FAIL\|^ERROR" $(BUILD)/signoff_$*.log

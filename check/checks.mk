@@ -2,7 +2,7 @@
 
 .PHONY: own-checks check-selftest check-scan-tile check-scan-cluster check-reset-tile check-reset-cluster \
 	check-reset-tile-netlist check-reset-cluster-netlist check-flat-timing check-targets-tile check-targets-cluster \
-	check-sram-ports check-spares-tile check-spares-cluster check-spares-eco check-spares-metal check-spares-eco-metal
+	check-sram-ports check-spares-tile check-spares-cluster check-spares-eco
 
 CHECKS := $(BUILD)/checks
 CELL_MODELS := $(CHECKS)/cells.v
@@ -151,20 +151,6 @@ check-spares-eco:
 	$(call spares,cluster_eco,$(BUILD)/cluster_eco/6_final.def --lef $(CHECK_TILE_LEF) \
 		--same-as $(BUILD)/cluster/6_final.def --groups $(SPARES_CLUSTER_GROUPS) --reach $(SPARES_REACH))
 
-# Spares after a metal-only fix
-# The fix writes the spares it wired in to spares_used.txt beside its layout, and every other spare must
-# still be free. The reach of the spares left is reported but not barred, because a fix can take the
-# only spare of a kind near a cell.
-check-spares-metal:
-	$(call spares,cluster_metal,$(BUILD)/cluster_metal/6_final.def --lef $(CHECK_TILE_LEF) \
-		--used $(BUILD)/cluster_metal/spares_used.txt --same-as $(BUILD)/cluster/6_final.def \
-		--groups $(SPARES_CLUSTER_GROUPS))
-
-check-spares-eco-metal:
-	$(call spares,cluster_eco_metal,$(BUILD)/cluster_eco_metal/6_final.def --lef $(CHECK_TILE_LEF) \
-		--used $(BUILD)/cluster_eco_metal/spares_used.txt --same-as $(BUILD)/cluster_eco/6_final.def \
-		--groups $(SPARES_CLUSTER_GROUPS))
-
 # Each check on its bad input
 # A self-test passes only when the check fails with the message that its planted fault should give.
 SELFTEST := $(CHECKS)/selftest
@@ -181,7 +167,7 @@ selftest_timing = TILE_NETLIST=$(CHECKS)/tile/$(CHECK_STAGE).v CLUSTER_NETLIST=$
 	timeout $(CHECK_TIMEOUT) $(LAYOUT) check/flat_timing.tcl
 spares_case = $(PYTHON) check/spares --groups 2 --keep-out 9,3,12.5,5.5 --reach 10
 
-# The cases with used spares have no reach bar, like the metal-only revisions.
+# The cases with used spares have no reach bar, since a metal fix can take the only spare of a kind near a cell.
 spares_used_case = $(PYTHON) check/spares --groups 2 --keep-out 9,3,12.5,5.5 --same-as tests/cases/spares_good.def
 
 # Every "# planted: " line of a case must come back as a fault in its log

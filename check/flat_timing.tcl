@@ -47,7 +47,7 @@ if {$::env(CLOCKS) eq "propagated"} {
 # Read the port budgets as sign-off sets them
 # The SDC counts each budget from the register nearest the mean clock arrival of the registers that it
 # finds. Sign-off times the tiles as views, so it finds the top's registers alone, while here every tile
-# register is found too. On cluster_eco_metal that picked a tile register whose early arrival at FF was
+# register is found too. On a metal revision of release 1.3 that picked a tile register whose early arrival at FF was
 # 13 ps later, and the result outputs failed hold by 4.1 ps, so the tiles' registers are hidden while the
 # SDC is read.
 rename all_registers all_registers_flat
