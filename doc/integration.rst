@@ -11,8 +11,9 @@ what you need to place, connect and time it.
 
 The base revision has the result pins on the north edge. The ECO revision
 (``cluster_eco``) moves them to the east edge and tightens the stream
-budgets, and is the one to use with the revised SoC floorplan. Each of the
-two also ships as a metal revision that fixes the error enable (see
+budgets, and is the one to use with the revised SoC floorplan. Both have
+the error enable fix in revision B (release 1.4). In revision A (release
+1.3) each of the two also ships as a metal revision that has the fix (see
 `Revisions`_).
 
 Views
@@ -325,60 +326,82 @@ revision, both on the path from ``out_ready`` to a clock gate's enable
 Revisions
 ---------
 
-Four revisions of the cluster ship. They share the tile layouts, the
-outline, the clocks, the resets and the scan chains, and differ in the
-result pins and budgets and in the error enable.
+You order a configuration of a revision. Revision B (release 1.4) has two,
+``cluster`` and ``cluster_eco``, with the error enable fix in their RTL.
+Revision A (release 1.3) has four, two of them with the fix in metal. Every
+configuration of a revision shares its tile layouts, outline, clocks, resets
+and scan chains, and the configurations differ in the result pins and
+budgets and in the error enable.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 28 30
+   :widths: 14 20 22 22 22
 
    * - Revision
+     - Configuration
      - Made from
      - Result pins and budgets
      - Error enable
-   * - ``cluster``
+   * - B
+     - ``cluster``
+     - RTL of release 1.4
+     - North edge, 356 ps
+     - No ``CONFIG`` packet can silence reporting
+   * - B
+     - ``cluster_eco``
+     - Routed ``cluster`` of revision B
+     - East edge, 462 ps in, 445 ps out
+     - No ``CONFIG`` packet can silence reporting
+   * - A
+     - ``cluster``
      - RTL of release 1.2
      - North edge, 356 ps
      - Release 1.2 (erratum below)
-   * - ``cluster_eco``
-     - Routed ``cluster``
+   * - A
+     - ``cluster_eco``
+     - Routed ``cluster`` of revision A
      - East edge, 462 ps in, 445 ps out
      - Release 1.2 (erratum below)
-   * - ``cluster_metal``
-     - Routed ``cluster``, metal only
+   * - A
+     - ``cluster_metal``
+     - Routed ``cluster`` of revision A, metal only
      - As ``cluster``
      - No ``CONFIG`` packet can silence reporting
-   * - ``cluster_eco_metal``
-     - Routed ``cluster_eco``, metal only
+   * - A
+     - ``cluster_eco_metal``
+     - Routed ``cluster_eco`` of revision A, metal only
      - As ``cluster_eco``
      - No ``CONFIG`` packet can silence reporting
 
-Choose the edge and budgets from your floorplan, and then take the metal
-revision of that pair unless you need the behaviour of release 1.2. No port
-or register tells the revisions apart, so the part number must.
+Choose the edge and budgets from your floorplan, and then order that
+configuration of revision B. If you order revision A, take the metal
+configuration of the pair, unless you need the behaviour of release 1.2. No
+port or register tells the revisions or configurations apart, so the part
+number must. "Isfahan-NPU interface" (section Error enable) gives the rule
+of every configuration with the fix, and what a source-8 event means there.
 
-Erratum of ``cluster`` and ``cluster_eco``. One ``CONFIG`` packet that
-clears ``ERR_ENABLE``, whether corrupted upstream or sent by faulty software,
-silences every error source, the decoder's packet errors included, and no
-record tells the safety island. As a workaround, have the host send a
-checker self-test packet to each tile at a fixed interval, and have the
-safety island expect that tile's discard in a record within a set time. A
-missing record then shows that reporting is off, and you restore it with a
-``CONFIG`` packet or a core reset. "Isfahan-NPU
-interface" (section Error enable in the metal revisions) gives the rule of
-the metal revisions, and what a source-8 event means there.
+Erratum of revision A's ``cluster`` and ``cluster_eco``. One ``CONFIG``
+packet that clears ``ERR_ENABLE``, whether corrupted upstream or sent by
+faulty software, silences every error source, the decoder's packet errors
+included, and no record tells the safety island. As a workaround, have the
+host send a checker self-test packet to each tile at a fixed interval, and
+have the safety island expect that tile's discard in a record within a set
+time. A missing record then shows that reporting is off, and you restore it
+with a ``CONFIG`` packet or a core reset. The erratum and its workaround
+apply to these two configurations only, and to release 1.2. "Isfahan-NPU
+interface" (section Error enable of revision A's base and ECO revisions)
+gives their rule.
 
-Each metal revision keeps every cell of its start in the same place and of
-the same master, and changes only wires and vias. The XOR of its stream with
-its start's (``make metal-layers``) finds changes on M2, M3 and M4 and on
-V1, V2 and V3, so a metal revision needs these six masks remade. M1, V4 and
-every layer above it are the same, and sign-off holds them (the Metal 1
-record in runs/).
+Each metal configuration of revision A keeps every cell of its start in the
+same place and of the same master, and changes only wires and vias. The XOR
+of its stream with its start's (``make metal-layers`` at commit 44b1dda)
+finds changes on M2, M3 and M4 and on V1, V2 and V3, so a metal
+configuration needs these six masks remade. M1, V4 and every layer above it
+are the same, and sign-off holds them (the Metal 1 record in runs/).
 
-The fix takes 14 spares, the same in both metal revisions. The table lists
-them and what each group has left. Every other group keeps its 13 cells, and
-group 08's tie-low still ties its group's free inputs.
+The metal fix takes 14 spares, the same in both metal configurations. The
+table lists them and what each group has left. Every other group keeps its
+13 cells, and group 08's tie-low still ties its group's free inputs.
 
 .. list-table::
    :header-rows: 1
@@ -402,10 +425,14 @@ group 08's tie-low still ties its group's free inputs.
      - ``TIELOx1`` (its output now also ties one buffer input)
      - Every logic cell and the tie-high
 
-Around the decoder, between x = 100 um and 215 um on the spine, the nearest
-free ``NOR2x1`` or ``OAI22x1`` now lies up to 76 um away and the nearest
-``AOI22x1`` up to 40 um, against 27.75 um in the base. A later fix there
-needs longer wires or a free cell of another kind.
+In the metal configurations, between x = 100 um and 215 um on the spine
+around the decoder, the nearest free ``NOR2x1`` or ``OAI22x1`` lies up to
+76 um away and the nearest ``AOI22x1`` up to 40 um, against 27.75 um in the
+base. A later fix there needs longer wires or a free cell of another kind.
+
+Revision B needs no spare for the fix, so every spare of its two
+configurations is free. The figures in the other sections of these notes
+were measured on revision A's ``cluster`` and ``cluster_eco``.
 
 Spare cells
 -----------

@@ -153,7 +153,7 @@ The cluster has one register.
      - Function
    * - ``ERR_ENABLE[8:0]``
      - ``0x1FF``
-     - Bit ``s`` enables error source ``s`` (tiles 0 to 7, decoder 8). The enable applies when an event happens: events of a disabled source are neither counted nor reported, and counts collected before the source was disabled are still reported. In the metal revisions bit 8 has no effect (see `Error enable in the metal revisions`_).
+     - Bit ``s`` enables the error source of tile ``s`` (0 to 7). The enable applies when an event happens: events of a disabled source are neither counted nor reported, and counts collected before the source was disabled are still reported. Bit 8 is written but has no effect, because the decoder's source 8 is always enabled. A ``CONFIG`` that clears any of bits 0 to 7 while it is set counts one event of source 8 (see `Error enable`_).
 
 Tile packets
 ------------
@@ -233,10 +233,9 @@ Packet errors and recovery
 --------------------------
 
 The decoder counts one event of source 8 for each packet error, however
-many of the checks a packet fails. The metal revisions also count one for a
-``CONFIG`` packet that clears a tile's enable (see `Error enable in the metal
-revisions`_). What happens
-next depends on the beat at which the error is found:
+many of the checks a packet fails. It also counts one for a ``CONFIG``
+packet that clears a tile's enable (see `Error enable`_). What happens next
+depends on the beat at which the error is found:
 
 * On the header beat, nothing reaches a tile.
 * On a payload beat, that beat still goes to the selected tiles, and its
@@ -344,11 +343,12 @@ Error records
 -------------
 
 Errors come from nine sources: tile ``t`` (source ``t``, a discarded layer
-tile) and the decoder (source 8, a packet error). The core side keeps, for
-each source, a sticky flag and a count that saturates at 255, and for each
-tile the sequence number of its latest discard. When at least one flag is
-set and no record is in flight, it copies them into a record, clears them
-(events of that same cycle stay) and hands the record to the safety side.
+tile) and the decoder (source 8, a packet error or a write that clears a
+tile's enable). The core side keeps, for each source, a sticky flag and a
+count that saturates at 255, and for each tile the sequence number of its
+latest discard. When at least one flag is set and no record is in flight, it
+copies them into a record, clears them (events of that same cycle stay) and
+hands the record to the safety side.
 Events during a transfer are collected for the next record, so none is lost
 uncounted. The safety side presents one record at a time on ``err_``.
 
@@ -368,39 +368,29 @@ uncounted. The safety side presents one record at a time on ``err_``.
 A record takes about 25 core cycles to cross. The counts in successive
 records add up to the number of events, until one saturates.
 
-Error enable in the metal revisions
------------------------------------
+Error enable
+------------
 
-The cluster ships in four revisions. The base revision (``cluster``) and the
-integration ECO revision (``cluster_eco``) follow the rules above, so one
-``CONFIG`` packet with ``ERR_ENABLE`` = 0 silences all nine sources, the
-decoder's own packet errors included, and nothing tells the safety island.
-The metal revisions (``cluster_metal``, made from ``cluster``, and
-``cluster_eco_metal``, made from ``cluster_eco``) change two rules, so that
-no ``CONFIG`` packet can turn reporting off without a record that shows it.
-Everything else, the ports and the record layout included, is the same.
+The error enable is built so that no ``CONFIG`` packet can turn reporting
+off without a record that shows it. The decoder's own source is always
+enabled, and a write that clears the enable of a tile counts as an event of
+that source.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 45 55
 
    * - Case
-     - ``cluster``, ``cluster_eco``
-     - ``cluster_metal``, ``cluster_eco_metal``
+     - Outcome
    * - Packet error
-     - One event of source 8 while ``ERR_ENABLE`` bit 8 is set
-     - One event of source 8. Bit 8 is still written but has no effect.
+     - One event of source 8, whatever the value of ``ERR_ENABLE`` bit 8
    * - ``CONFIG`` that clears one or more enables of tiles 0 to 7 that were set
-     - No event
      - One event of source 8, however many bits it clears
    * - ``CONFIG`` that only sets bits, writes the value it finds, or changes bit 8 alone
      - No event
-     - No event
    * - ``CONFIG`` whose header fails a check
      - One packet error, and nothing is written
-     - One packet error, and nothing is written
    * - ``CONFIG`` that the decoder drops after a reset or a packet error
-     - Nothing is written
      - Nothing is written, and no event
 
 A source-8 event therefore means a packet error or a write that cleared a
@@ -448,8 +438,29 @@ write meets other events.
        lost, but ``ERR_ENABLE`` returns to ``0x1FF``, so no tile is left
        disabled.
 
+Error enable of revision A's base and ECO revisions
+---------------------------------------------------
+
+Revision A (release 1.3) has four cluster configurations. Its metal
+revisions ``cluster_metal`` and ``cluster_eco_metal`` follow the rule of
+`Error enable`_, as both configurations of revision B (release 1.4) do. Its
+base and ECO revisions ``cluster`` and ``cluster_eco`` keep the error enable
+of release 1.2, which differs in two cases:
+
+* Bit 8 of ``ERR_ENABLE`` gates the decoder's source like the other bits
+  gate the tiles, so a packet error is an event of source 8 only while bit 8
+  is set.
+* A ``CONFIG`` packet that clears an enable is not counted.
+
+One ``CONFIG`` packet with ``ERR_ENABLE`` = 0 therefore silences all nine
+sources in these two configurations, the decoder's own packet errors
+included, and nothing tells the safety island. Every other rule of this
+document, the ports and the record layout included, is the same in every
+revision.
+
 No port tells the revisions apart. Order the one whose behaviour you need,
-as "Isfahan-NPU integration notes" (section Revisions) describes.
+as "Isfahan-NPU integration notes" (section Revisions) describes, which also
+gives the workaround for revision A's base and ECO revisions.
 
 Resets
 ------

@@ -420,9 +420,8 @@ except the error reporter, which runs on ``clk_safety``.
      - Registers ``in_`` at the west edge. A skid buffer lets ``in_ready``
        come from a flip-flop.
    * - Packet decoder
-     - Reads each header beat, writes ``ERR_ENABLE`` from ``CONFIG`` (in the
-       metal revisions also counting a write that clears a tile's enable as
-       its own event, see `Metal revisions`_),
+     - Reads each header beat, writes ``ERR_ENABLE`` from ``CONFIG`` and
+       counts a write that clears a tile's enable as an event of its own,
        forwards the tile header word of a ``TILE`` packet to each selected
        tile, makes every check of "Isfahan-NPU interface" (section Tile
        packets), and recovers as its section Packet errors and recovery
@@ -445,12 +444,20 @@ except the error reporter, which runs on ``clk_safety``.
    * - Error collector
      - In ``clk_core``. A sticky flag and a count saturating at 255 for each
        of the nine sources, the sequence number of each tile's latest
-       discard, and the record register.
+       discard, and the record register. ``ERR_ENABLE`` gates the tile
+       sources, and the decoder's source is never gated.
    * - Error reporter
      - In ``clk_safety``. Presents one record at a time on ``err_``.
    * - Reset and clock
      - A two-flop synchronizer for each reset, the port-flop staging, and
        the spine register that drives every tile's ``rst_n``.
+
+The error enable follows "Isfahan-NPU interface" (section Error enable).
+The decoder compares bits 7 to 0 of a ``CONFIG`` header's ``ERR_ENABLE``
+field with the register. A bit that is set in the register and clear in the
+header makes the header an event, in the same register that carries the
+decoder's packet errors, so the write and its event are registered at the
+same edge. A header with an error is not a write and counts once.
 
 The decoder can take a header beat in any cycle, and back-to-back packets
 need no idle beat between them. A ``WEIGHTS`` packet to a tile that is still
@@ -1133,87 +1140,56 @@ table gives that order from south to north.
 The 267 pins fit the spine's 30 um even at two M4 tracks a pin (25.6 um).
 Both revisions ship.
 
-Metal revisions
----------------
+Revisions
+---------
 
-After release 1.2 a fault was found in the error enable (row RR-4 of
-"Isfahan-NPU design review"). One ``CONFIG`` packet with ``ERR_ENABLE`` = 0
-silences every source, the decoder's own packet errors included. The base
-and ECO revisions keep that behaviour, and two metal revisions carry the
-fix, ``cluster_metal`` on the routed base and ``cluster_eco_metal`` on the
-routed ECO revision. "Isfahan-NPU interface" (section Error enable in the
-metal revisions) gives the rule that they follow.
+Release 1.3 (commit 44b1dda) is revision A. It has four cluster
+configurations:
 
-The change to the RTL stands as a patch in ``eco/``, which make applies to a
-copy of the frozen RTL, model and bench. The decoder's event register takes a
-``CONFIG`` header that clears a set enable of tiles 0 to 7 as an event, and
-the collector no longer gates source 8:
-
-.. code-block:: systemverilog
-
-   error_event <= beat_header_error || ((opcode == OPCODE_CONFIG) && enable_cleared);
-   assign enable_cleared = (err_enable[7:0] & ~beat_data[39:32]) != 8'd0;
-   assign enabled = events & {1'b1, err_enable[7:0]};
-
-Each metal revision is a script on the routed database of its start revision
-(``eco/cluster_metal.tcl``). It wires spare cells into the logic, cuts and
-reconnects only the nets that the fix touches, and reroutes those nets on M2
-to M4. Every cell keeps its master and its place, so the base layers, the
-clock tree, every flop, the ports, the pins and the tile layouts stay as
-they are, and so do V4 and every layer above it.
-
-The enable flops have only an inverted output, and the next value at each
-flop's D reads 1 during a core reset. A NOR2 of the two is therefore high
-when a set bit is being cleared, and low in reset. The eight terms are joined
-by an OAI22 for each pair and a NOR2 for each single bit, then by NOR2 and
-NAND2 gates, and the result is gated with the two terms of ``config_write``
-(the ``CONFIG`` opcode without a header error, and the header being taken).
-An AOI22 with both of its pairs tied and an inverter OR the event into the
-event register's D. The two terms never hold together, because a header with
-an error is not a write. Bit 8 of ``ERR_ENABLE`` reaches the collector,
-inverted, through a chain of buffers. The input of the chain's last buffer is
-tied low, which the collector reads as the bit set.
-
-.. list-table:: Spares that the fix uses
+.. list-table::
    :header-rows: 1
-   :widths: 14 36 50
+   :widths: 24 36 40
 
-   * - Group
-     - Cells
-     - Function
-   * - 05 (x = 205 um)
-     - ``OAI22x1``, two ``NOR2x1``
-     - Bits 5, 6 and 7 cleared, and none of them cleared
-   * - 04 (x = 167 um)
-     - ``OAI22x1``, two ``NOR2x1``, ``NAND2x1``
-     - Bits 0, 2 and 3 cleared, none of them cleared, and any of the six
-       bits of groups 04 and 05 cleared
-   * - 03 (x = 130 um)
-     - ``OAI22x1``, two ``NOR2x1``, ``NAND2x1``, ``AOI22x1``, ``INVx2``
-     - Bits 1 and 4 cleared, no bit cleared, ``config_write`` inverted,
-       the event, and the event register's D
-   * - 08 (x = 317 um)
-     - ``TIELOx1``
-     - Bit 8 held set at the collector
+   * - Configuration
+     - Made from
+     - Error enable
+   * - ``cluster``
+     - RTL of release 1.2
+     - Release 1.2's, with the fault of RR-4
+   * - ``cluster_eco``
+     - Routed ``cluster``
+     - Release 1.2's, with the fault of RR-4
+   * - ``cluster_metal``
+     - Routed ``cluster``, metal only
+     - Fixed through spare cells
+   * - ``cluster_eco_metal``
+     - Routed ``cluster_eco``, metal only
+     - Fixed through spare cells
 
-Each bit joins the group nearest its next value's driver. The next values
-carry the core reset, which reaches them at about 900 ps at SS, so the fix's
-slowest branch starts there and passes seven spare gates. Sign-off gives
-``cluster_metal`` a worst setup slack of +56.0 ps at SS on that branch, where
-the base has +102.5 ps, and ``cluster_eco_metal`` keeps the ECO revision's
-worst path, from ``out_ready``, at +12.9 ps. Both hold at FF with +9.4 ps, as
-their starts do (the Metal 1 record in runs/).
+The fault was found after release 1.2 and is row RR-4 of "Isfahan-NPU
+design review". One ``CONFIG`` packet with ``ERR_ENABLE`` = 0 silences every
+source, the decoder's own packet errors included. "Isfahan-NPU interface"
+(section Error enable of revision A's base and ECO revisions) gives that
+behaviour. The two metal revisions wire the fix into spare cells and change
+only wires and vias, and they behave as the design of this document does.
 
-The fix uses 14 of the 351 spares of the cluster. Groups 03, 04 and 05 have
-no ``OAI22x1`` and no ``NOR2x1`` left, and group 03 no ``NAND2x1`` and no
-``AOI22x1``, so the nearest such spare to the decoder now lies up to 76 um
-away, where the base keeps every kind within 27.75 um. "Isfahan-NPU
-integration notes" (section Revisions) lists the spares that are left.
+Revision B (release 1.4) has the fix in the RTL of the packet decoder and the
+error collector. Both of its configurations, ``cluster`` and
+``cluster_eco``, therefore follow "Isfahan-NPU interface" (section Error
+enable), and every spare of both is free.
+
+The metal fix, its spares, its timing and its masks are described in
+"Isfahan-NPU specification" of release 1.3 (commit 44b1dda, section Metal
+revisions) and in its run record Metal 1 in runs/. ``make signoff`` at that
+commit rebuilds revision A, the tile and all four cluster configurations
+included.
 
 RTL freeze
 ----------
 
 The RTL of both levels is frozen at commit 53ef3f8. An RTL change after it
-needs a reason from a report, a review or a failing test. The metal revisions
-take that RTL with the patch of `Metal revisions`_ applied to a copy, so the
-frozen files and the databases built from them stay as they are.
+needs a reason from a report, a review or a failing test. The error enable of
+revision B is such a change, made in the packet decoder and the error
+collector for row RR-4 of "Isfahan-NPU design review". Revision A's
+configurations are built from the frozen RTL, and its metal revisions took
+the same change as a patch applied to a copy (see `Revisions`_).
