@@ -1184,6 +1184,104 @@ revisions) and in its run record Metal 1 in runs/. ``make signoff`` at that
 commit rebuilds revision A, the tile and all four cluster configurations
 included.
 
+Power and area plan of revision B
+---------------------------------
+
+Revision B keeps revision A's function, outline, pins and floorplan, and
+aims at a tile whose standard-cell power on the workload at TT is at least
+15% below release 1.3's 10.540 mW (8.959 mW at most), with at least 8% less
+standard-cell area (3,287 um2 at most) and at most 430 hold cells, and at a
+top no worse than its 6.911 mW and 3,920.7 um2, with at most 870 hold
+cells. The record Power 1 in runs/ gives where release 1.3 spends them.
+The savings below are single trial layouts of each change in turn on the
+flow, against the layout before it, and a rebuild with no change moves the
+tile's power by about 0.1 mW and its area by about 30 um2.
+
+.. list-table:: Items, ranked by the power that they save
+   :header-rows: 1
+   :widths: 4 30 36 15 15
+
+   * - Rank
+     - Cause
+     - Fix
+     - Power (mW)
+     - Area (um2)
+   * - 1
+     - Each lane registers its weights from the weight SRAM's read data,
+       which already holds for the whole cycle (256 registers running 97%
+       of cycles at 3 uW each, and 16 lane clock gates).
+     - The lanes multiply the SRAM's read data directly. The weight reads
+       go one cycle later, so that the data meet the registered activations,
+       and the weight SRAMs are clocked about 50 ps ahead of the registers
+       at FF (more at SS), so that their data come as early as a register's.
+     - -0.98
+     - -78
+   * - 2
+     - Each lane keeps its two 16-bit products in registers, and the next
+       stage only adds them.
+     - One 17-bit register holds the sum of the two products, which the
+       multiply stage builds in the same adder tree. The accumulator adds
+       two words instead of three.
+     - -0.63
+     - -114
+   * - 3
+     - Each lane registers its own copy of the two activations, the same in
+       all eight lanes of a half (224 registers running 97% of cycles).
+     - One register per half, behind its own clock gate, feeds all its lanes.
+     - -0.50
+     - -79
+   * - 4
+     - The clock tree's leaf clusters of the tool's default size leave 121
+       buffers above the gates, 1.2 mW.
+     - Leaf clusters of up to 40 sinks over 80 um.
+     - -0.20
+     - -11
+   * - 5
+     - The SRAMs' address registers load every cycle, also while the macro
+       is idle (72 registers with outputs that toggle in under 1% of cycles).
+     - Each loads only with an access, behind a clock gate. A macro reads no
+       address while its enable is low.
+     - -0.05
+     - +2
+   * - 6
+     - Hold repair on global routes pads endpoints that already meet hold, for
+       crosstalk and variation that sign-off does not model (415 cells in the
+       tile, 1,051 in the top). The tile's link inputs keep 0 ps of minimum
+       delay in the shift mode against 3 ps in the functional one, from the
+       same spine registers.
+     - That repair fixes only endpoints under its 4 ps margin. The shift mode
+       takes the functional minimum delay on the inputs that the spine drives.
+     - -0.01
+     - -18
+   * - 7
+     - Pass 1 runs through a register stage that matches the realignment of
+       pass 2 (199 registers, 154 hold chains behind them), although the two
+       passes meet only at the signature compare.
+     - Pass 1 goes from its lanes straight to its requantizer, and the compare
+       comes three cycles after pass 1 completes instead of two.
+     - +0.14
+     - -103
+
+Items checked and not taken:
+
+* Registers that store their complement would drop most of the inverters on
+  the flops' QN outputs (3.9% of power in a trial), but the sign-off check
+  against the RTL compares stored values register by register and failed on
+  3,837 of 4,219 next states.
+* Every cell is LVT, and the standard cells leak 0.027 mW at TT, so a Vt swap
+  saves nothing measurable. Power recovery on the routed slack saved
+  0.01 mW for 33 ps of setup slack.
+* Synthesis priced by the workload's activity saved 0.08 mW for 76 um2 more,
+  and the layout tool's own pricing of the workload 0.04 mW.
+* Taking the lane result register out saved 176 um2 but no power, because the
+  accumulators' wires to the centre column then switch in every cycle.
+
+In the top, item 6 takes its hold cells from 1,733 to about 550 in a trial.
+The ECO revision lost setup slack on ``out_ready`` (+12.7 ps in release 1.2)
+because the first gate behind the pin's buffer stood 115 um from the later
+pin. The base keeps the gates between ``out_ready`` and the egress registers
+inside the egress region, which gave +60.0 ps on that path in a trial ECO.
+
 RTL freeze
 ----------
 
