@@ -100,6 +100,13 @@ proc sram_hold_slacks {pins} {
 # leaves alone. Each buffer starts from a tap about 31 ps ahead of the mean register arrival.
 set mean_arrival [mean_clock_arrival clk_core FF]
 set sram_hold_goal 25.0
+
+# Clock the weight SRAMs well ahead of the registers
+# The lanes take the weight SRAM's read data without a register, so its data must come about as early
+# as a register's. The search aims at a lead of 150 ps, which the tree cannot give, so it takes the
+# earliest tap within reach: about 50 ps ahead at FF and more at SS, where the tree is slower. The
+# SRAM's inputs then keep well over their 50 ps of hold, so their tap goes by the lead alone.
+set weight_lead 150.0
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set sram_clock_buffers {}
 foreach iterm $sram_clock_pins {
@@ -121,8 +128,14 @@ foreach iterm $sram_clock_pins {
     $iterm connect $clock_net
     $buffer setLocation [expr {round($buffer_x * $dbu)}] [expr {round($pin_y * $dbu)}]
     $buffer setPlacementStatus PLACED
+    set lead 31.0
+    set early 0
+    if {[[$macro getMaster] getName] eq "fakeram_256x128"} {
+        set lead $weight_lead
+        set early 1
+    }
     lappend sram_clock_buffers [dict create buffer $buffer pin $iterm x $buffer_x y $pin_y \
-        wanted [expr {$mean_arrival - 31.0}] stage 15.0 tried {} best {} error 1e9]
+        wanted [expr {$mean_arrival - $lead}] stage 15.0 tried {} best {} error 1e9 early $early]
 }
 
 # Move each buffer to the tap that its measured slack and delay point to, keeping the best try
@@ -162,12 +175,19 @@ for {set round 0} {$round < 8} {incr round} {
         set output_arrival [clock_arrival [get_pins $buffer_name/Y] FF]
         set slack [dict get $slacks [get_full_name $pin]]
         set error [expr {abs($slack - $sram_hold_goal)}]
+        if {[dict get $entry early]} {
+            set error [expr {abs([mean_clock_arrival clk_core FF] - [clock_arrival $pin FF] - $weight_lead)}]
+        }
         if {$error < [dict get $entry error]} {
             dict set entry error $error
             dict set entry best [lindex [dict get $entry tried] end]
         }
         dict set entry stage [expr {$output_arrival - [clock_arrival [get_pins $buffer_name/A] FF]}]
-        dict set entry wanted [expr {$output_arrival - ($sram_hold_goal - $slack)}]
+        if {![dict get $entry early]} {
+            dict set entry wanted [expr {$output_arrival - ($sram_hold_goal - $slack)}]
+        } else {
+            dict set entry wanted [expr {[mean_clock_arrival clk_core FF] - $weight_lead + $output_arrival - [clock_arrival $pin FF]}]
+        }
         lset sram_clock_buffers $index $entry
         incr index
     }

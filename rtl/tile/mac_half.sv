@@ -22,7 +22,9 @@ module mac_half #(
   logic [63:0] activation_word;
   logic [47:0] held;
   logic [15:0] activation_pair;
+  logic [15:0] activation_operands;
   logic        held_clock;
+  logic        activation_clock;
 
   // pick this step's activation pair
   assign activation_word = activation_words[read_slot];
@@ -48,6 +50,18 @@ module mac_half #(
     held <= activation_word[63:16];
   end
 
+  // register the pair once for every lane
+  clock_gate activation_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (test_enable),
+    .gated_clk   (activation_clock)
+  );
+
+  always_ff @(posedge activation_clock) begin
+    activation_operands <= activation_pair;
+  end
+
   // lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     mac_lane lane_unit (
@@ -58,7 +72,7 @@ module mac_half #(
       .first       (read_first),
       .last        (read_last),
       .weights     (weight_word[16*lane +: 16]),
-      .activations (activation_pair),
+      .activations (activation_operands),
       .result      (results[lane])
     );
   end

@@ -15,17 +15,11 @@ module mac_lane (
   logic              operand_valid;
   logic              operand_first;
   logic              operand_last;
-  logic signed [7:0] weight0;
-  logic signed [7:0] weight1;
-  logic signed [7:0] activation0;
-  logic signed [7:0] activation1;
-  logic              operand_clock;
 
   logic               product_valid;
   logic               product_first;
   logic               product_last;
-  logic signed [15:0] product0;
-  logic signed [15:0] product1;
+  logic signed [16:0] product_sum;
   logic               product_clock;
 
   logic               sum_valid;
@@ -57,22 +51,9 @@ module mac_lane (
     sum_last      <= product_last;
   end
 
-  // register the operands
-  clock_gate operand_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (test_enable),
-    .gated_clk   (operand_clock)
-  );
-
-  always_ff @(posedge operand_clock) begin
-    weight0     <= weights[7:0];
-    weight1     <= weights[15:8];
-    activation0 <= activations[7:0];
-    activation1 <= activations[15:8];
-  end
-
-  // multiply
+  // multiply both pairs and add the products
+  // The weights come straight from the SRAM, which is clocked early enough to give its data as a register
+  // would, and the activations come registered from the half. The sum of two INT8 products needs 17 bits.
   clock_gate product_gate (
     .clk         (clk),
     .enable      (operand_valid),
@@ -81,8 +62,8 @@ module mac_lane (
   );
 
   always_ff @(posedge product_clock) begin
-    product0 <= weight0 * activation0;
-    product1 <= weight1 * activation1;
+    product_sum <= $signed(weights[7:0]) * $signed(activations[7:0])
+                 + $signed(weights[15:8]) * $signed(activations[15:8]);
   end
 
   // accumulate, or restart on the first step of a pixel
@@ -96,7 +77,7 @@ module mac_lane (
   );
 
   always_ff @(posedge accumulator_clock) begin
-    accumulator <= partial + {{8{product0[15]}}, product0} + {{8{product1[15]}}, product1};
+    accumulator <= partial + {{7{product_sum[16]}}, product_sum};
   end
 
   // hold the finished pixel

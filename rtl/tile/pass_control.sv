@@ -102,8 +102,10 @@ module pass_control #(
     end
   end
 
-  assign weight_read        = active_next;
-  assign weight_address     = step_next;
+  // Read the weights a cycle after the activations, since the lanes take the weight SRAM's data
+  // unregistered and the activations through the half's register.
+  assign weight_read        = active;
+  assign weight_address     = step;
   assign activation_read    = active_next & (step_next[1:0] == 2'd0);
   assign activation_address = word_next;
   assign activation_slot    = slot_next;
