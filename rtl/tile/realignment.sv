@@ -34,7 +34,6 @@ module realignment #(
 );
 
   logic [LANES-1:0][23:0] rotated;
-  logic                   pass1_clock;
   logic                   pass2_clock;
 
   // take channel c from lane (c - R) mod LANES
@@ -51,29 +50,22 @@ module realignment #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aligned1_valid <= 1'b0;
       aligned2_valid <= 1'b0;
     end else begin
-      aligned1_valid <= pass1_valid;
       aligned2_valid <= pass2_valid;
     end
   end
 
-  // delay pass 1 to match
-  clock_gate pass1_gate (
-    .clk         (clk),
-    .enable      (pass1_valid),
-    .test_enable (test_enable),
-    .gated_clk   (pass1_clock)
-  );
+  // pass 1 goes straight on
+  // Its lanes are already in channel order, and the passes meet only at the signature compare, so pass 1
+  // needs no stage to match the rotation.
+  assign aligned1_valid      = pass1_valid;
+  assign aligned1_tile_first = pass1_tile_first;
+  assign aligned1_tile_last  = pass1_tile_last;
+  assign aligned1_shift      = pass1_shift;
+  assign aligned1_results    = pass1_results;
 
-  always_ff @(posedge pass1_clock) begin
-    aligned1_tile_first <= pass1_tile_first;
-    aligned1_tile_last  <= pass1_tile_last;
-    aligned1_shift      <= pass1_shift;
-    aligned1_results    <= pass1_results;
-  end
-
+  // rotate pass 2 back
   clock_gate pass2_gate (
     .clk         (clk),
     .enable      (pass2_valid),

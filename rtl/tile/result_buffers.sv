@@ -47,7 +47,7 @@ module result_buffers (
   logic [3:0] busy;
   logic [3:0] buffer_ok;
 
-  logic [1:0] compare_delay;
+  logic [2:0] compare_delay;
   logic       compare_due;
   logic       match;
   logic       sequence_clock;
@@ -133,17 +133,17 @@ module result_buffers (
     );
   end
 
-  // Compare two cycles after pass 1 completes. Pass 2 must complete in that same cycle,
+  // Compare three cycles after pass 1 completes. Pass 2 must complete in that same cycle,
   // or the passes were out of step and the layer tile is discarded.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_delay <= '0;
     end else begin
-      compare_delay <= {compare_delay[0], complete1};
+      compare_delay <= {compare_delay[1:0], complete1};
     end
   end
 
-  assign compare_due = compare_delay[1];
+  assign compare_due = compare_delay[2];
   assign match       = complete2 & (signature1 == signature2) & buffer_ok[compare_pointer];
 
   always_ff @(posedge clk) begin
