@@ -16,6 +16,7 @@ module sram_activation (
   logic [7:0]  address_q;
   logic [63:0] data_q;
   logic        data_clock;
+  logic        address_clock;
 
   // register the macro inputs
   always_ff @(posedge clk) begin
@@ -28,7 +29,15 @@ module sram_activation (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The macro reads no address while its enable is low, so the address register loads only with an access.
+  clock_gate address_gate (
+    .clk         (clk),
+    .enable      (read | write),
+    .test_enable (test_enable),
+    .gated_clk   (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
     address_q <= address;
   end
 

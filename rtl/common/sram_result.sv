@@ -18,6 +18,7 @@ module sram_result (
   logic        read_q;
   logic [6:0]  read_address_q;
   logic        data_clock;
+  logic        read_clock;
 
   // register the macro inputs
   always_ff @(posedge clk) begin
@@ -30,11 +31,6 @@ module sram_result (
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_address_q <= write_address;
-    read_address_q  <= read_address;
-  end
-
   clock_gate data_gate (
     .clk         (clk),
     .enable      (write),
@@ -43,7 +39,20 @@ module sram_result (
   );
 
   always_ff @(posedge data_clock) begin
-    write_data_q <= write_data;
+    write_address_q <= write_address;
+    write_data_q    <= write_data;
+  end
+
+  // The macro reads no address while its enable is low, so the address register loads only with a read.
+  clock_gate read_gate (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (test_enable),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_address_q <= read_address;
   end
 
   fakeregfile_128x64 ram (
