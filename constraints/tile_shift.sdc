@@ -35,7 +35,10 @@ set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports at the shift clock
+# The spine flops that drive these inputs are the functional mode's, on the same tree, so their earliest
+# arrival is the functional one.
+set input_hold_budget 3
 set_input_delay {*}$outside -max $port_budget [get_ports {rst_n link_valid link_data[*] link_last link_abort result_ready}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n link_valid link_data[*] link_last link_abort result_ready}]
+set_input_delay {*}$outside -min $input_hold_budget [get_ports {rst_n link_valid link_data[*] link_last link_abort result_ready}]
 set_output_delay {*}$outside -max $port_budget [get_ports {link_ready result_valid result_data[*] result_keep result_last status_valid status_sequence[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {link_ready result_valid result_data[*] result_keep result_last status_valid status_sequence[*]}]

@@ -38,6 +38,23 @@ modes = ["func"]
 input_ns = [0.003, 0.356]
 output_ns = [0.0, 0.356]
 
+# The spine flops that drive the functional inputs are the same in the shift mode, on the same tree, so
+# those inputs keep the functional minimum delay there too.
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.003, 4.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.003, 4.0]
+
+[[timing.port]]
+name = "result_ready"
+modes = ["shift"]
+input_ns = [0.003, 4.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

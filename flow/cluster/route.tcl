@@ -79,7 +79,12 @@ read_sdc -mode func constraints/cluster_func.sdc
 # The kit's hold cells, barred by the platform with every other *xp* cell, stand in for two or three
 # buffers each, here and in the repairs on the routed wires.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10
+# Repair hold only where the margin is missed
+# Endpoints that meet it keep their slack, since extraction and the views have moved them by under 4 ps,
+# and sign-off models no crosstalk.
+set hold_options {}
+run_hook hold_repair
+repair_timing -hold -hold_margin 4 {*}$hold_options
 detailed_placement
 check_placement
 clear_overflow
