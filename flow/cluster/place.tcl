@@ -39,6 +39,36 @@ foreach inst [$block getInsts] {
 }
 puts "place: $egress_cells egress cells kept east of [expr {$egress_west / double($dbu)}] um"
 
+# Keep the gates behind out_ready in the egress region too
+# The later revision moves out_ready to the east edge with every flop and the clock tree frozen. Placed
+# for the base's pin over the north-east tile, the first gate behind its pin buffer stood 115 um from
+# the later pin, so the gates up to the egress registers and clock gate stand by the egress from the start.
+set frontier [list [[$block findBTerm out_ready] getNet]]
+set ready_cells 0
+for {set level 0} {$level < 4} {incr level} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+                continue
+            }
+            if {[$inst getRegion] eq "NULL"} {
+                $egress addInst $inst
+                incr ready_cells
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+    }
+    set frontier $next
+}
+puts "place: $ready_cells gates behind out_ready kept in the egress region"
+
 # Routing layers, signals up to M7
 set_routing_layers -signal M2-M7 -clock M4-M7
 
