@@ -85,3 +85,10 @@ files = ["model/npu_tile_model_pkg.sv", "model/npu_cluster_model_pkg.sv", "tb/cl
          "tb/common/error_request_checker.sv", "tb/cluster/error_crossing_binds.sv", "tb/cluster/npu_cluster_tb.sv"]
 plusargs = ["+test=random", "+test=selftest", "+test=layers", "+test=reset_core", "+test=reset_safety"]
 timescale = "1ns/1ps"
+
+# Power of revision B
+# Eight tiles at their goal of 70.495 mW plus the top's own 6.911 mW of release 1.3, on the workload at
+# TT (runs, Power 1).
+[[goal]]
+figure = "power_mw"
+max = 570.871

@@ -80,3 +80,10 @@ files = ["model/npu_tile_model_pkg.sv", "tb/common/sram_port_checker.sv", "tb/co
          "tb/tile/npu_tile_tb.sv"]
 plusargs = ["+test=workload", "+test=random", "+test=bounds", "+test=selftest", "+test=layers", "+test=extremes",
             "+test=malformed", "+test=counters", "+test=reset"]
+
+# Power of revision B
+# The SRAM macros' own 61.536 mW of release 1.3 plus 85% of its 10.540 mW of standard-cell power, on
+# the workload at TT (runs, Power 1).
+[[goal]]
+figure = "power_mw"
+max = 70.495
