@@ -134,8 +134,11 @@ limits on K and N.
      - One output pixel, channel ``c`` in byte ``c``
      - N pixels of 128
 
-Weights are loaded only between layers, because both weight SRAMs are read
-in every cycle of a layer. Activations for the next layer tile are loaded
+Each wrapper registers the macro's inputs next to it. The address register
+loads only in a cycle with a read or a write, through a clock gate, because
+the macro reads no address while its enable is low. Weights are loaded only
+between layers, because both weight SRAMs are read in every cycle of a
+layer. Activations for the next layer tile are loaded
 into the free activation SRAM while the current one computes. A layer tile
 takes N x K/8 link words to load and N x K/2 cycles to compute. Loading
 therefore needs a quarter of the compute time at the full link rate.
@@ -155,24 +158,31 @@ the edge at which the step is accumulated.
      - Registered
    * - ``a - 4``
      - Address
-     - The step address of the pass's weight SRAM and, every fourth step,
-       the activation word address, in registers next to the macros.
+     - Every fourth step, the activation word address, in registers next to
+       the macro.
    * - ``a - 3``
      - Read
-     - The macros take the address and deliver the read data within the
-       cycle.
+     - The activation SRAM takes the address and delivers the word within
+       the cycle. The step address of the pass's weight SRAM is registered
+       next to that macro.
    * - ``a - 2``
      - Operand
-     - Per lane, its two weights and the two activations of the step.
+     - Per half, the two activations of the step, in one register for all
+       its lanes. The weight SRAM takes the step address and delivers the
+       step's 16 weights early in the next cycle, since it is clocked ahead
+       of the registers (see `Timing budgets`_).
    * - ``a - 1``
      - Product
-     - Per lane, the two signed 8 x 8 products.
+     - Per lane, the sum of its two signed 8 x 8 products in 17 bits, from
+       the weight SRAM's read data and the half's activations.
    * - ``a``
      - Accumulate
      - Per lane, the 24-bit sum.
 
-On the first step of a pixel the accumulator loads the sum of the two
-products instead of adding them to its contents. The previous pixel's sum is
+The weights are read one cycle after the activations, so that the weight
+SRAM's read data and the half's activation register hold the same step in
+the same cycle. On the first step of a pixel the accumulator loads the
+product sum instead of adding it to its contents. The previous pixel's sum is
 copied into the result register at the same edge. Accumulate-and-clear
 therefore takes one cycle, and consecutive pixels, layer tiles and result
 buffers follow each other with no idle cycle.
@@ -211,8 +221,9 @@ Realignment
 
 The realignment network rotates half B's ``LANES`` x 24-bit results back by
 R, so that output channel ``c`` takes half B's lane ``(c - R) mod LANES``.
-Half A's results pass through a register stage of the same depth, and from
-there on channel ``c`` of both passes lines up, two cycles apart. R and the
+Half A's results go straight to pass 1's requantizer, since its lanes are
+already in channel order, so from the realignment on pass 1 runs three cycles
+ahead of pass 2. R and the
 shift travel down the pipeline beside the pixel they belong to, and are not
 taken from any register that a later packet can change.
 
@@ -244,8 +255,10 @@ Each pass has a 64-bit multiple-input signature register over its stream of
 
 and for the first pixel of a layer tile ``s_next = p``, as if ``s`` were
 zero. The feedback polynomial is x^64 + x^4 + x^3 + x + 1. Pass 1's
-signature completes two cycles before pass 2's, and the two are compared in
-the cycle after pass 2's completes.
+signature completes three cycles before pass 2's, and the two are compared in
+the cycle after pass 2's completes. Pass 1's signature of the next layer tile
+cannot start before then, because the first pixel of a layer tile leaves a
+lane at least four cycles after the last pixel of the one before.
 
 Result buffers and result port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -675,7 +688,7 @@ where the scan path between them needs no hold buffer.
 Clock gating
 ~~~~~~~~~~~~
 
-Every register bank with an enable, 8 bits or wider, is clocked through the
+Every register bank with an enable, 7 bits or wider, is clocked through the
 ``clock_gate`` wrapper, which holds the kit's ``ICGx1_ASAP7_75t_L``. Its
 test enable is ``scan_en``, which keeps the gated flops shifting in
 ``shift`` mode. A gated bank with a synchronous reset has the reset in its
@@ -1053,6 +1066,12 @@ rest on the macros' typical-only views and are estimates.
      - about 31 ps (estimate)
      - 55 ps hold and 8 ps uncertainty less about 32 ps of clock-to-output
        and wire from the launching flop
+   * - Early weight SRAM clock
+     - the tree's earliest tap (estimate)
+     - The lanes multiply the read data without a register, so the clock
+       leads the registers by as much as the tree allows. A lead ``L``
+       leaves the multiply 888.8 - 27 - 240 + ``L`` ps less wire and setup
+       at SS, and the macro's inputs keep 55 ps of hold plus ``L``.
    * - ``in_`` ports
      - 356 ps input delay
      - 888.8 - 356 - 27 = 505.8 ps inside the cluster
@@ -1085,7 +1104,9 @@ after that mean, because the link station flop that drives it is clocked
 budget keeps half of the 6.9 ps. On the cluster rebuilt with balanced scan
 chains the earliest input arrived 11.3 ps after the mean, and the flat hold
 check across the hierarchy left at least 44.8 ps of hold at FF on every path
-from a tile input. The ``shift`` mode keeps a minimum delay of 0 ps.
+from a tile input. The ``shift`` mode keeps the same 3 ps on the inputs that
+spine flops drive, because those flops and their tree are the same in both
+modes, and 0 ps on ``scan_en`` and ``scan_in``.
 
 ECO margins
 ~~~~~~~~~~~
