@@ -117,10 +117,13 @@ repair_timing -setup -setup_margin 20
 read_sdc -mode func constraints/cluster_func.sdc
 
 # Repair hold at both corners and in both modes
-# The margin covers what extraction and the routed tile views may still take. The hold cells, which
-# the platform bars with every other *xp* cell, each stand in for two or three buffers.
+# The margin covers what extraction and the routed tile views may still take, and endpoints that meet
+# it keep their slack. The hold cells, which the platform bars with every other *xp* cell, each stand in
+# for two or three buffers.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10
+set hold_options {}
+run_hook hold_repair
+repair_timing -hold -hold_margin 4 {*}$hold_options
 
 # Legal placement
 detailed_placement
