@@ -253,18 +253,21 @@ only output is inverted, so a chain inverts its data once for each flop.
      - Flops
      - Path
    * - 0 to 15
-     - 2,546 each
-     - Chains ``2t`` and ``2t + 1`` run through one of the 2,360-flop
-       chains of tile ``t`` and then through 186 top flops next to the
-       tile's scan output, on ``clk_core``
+     - 2,113 (even) and 2,114 (odd)
+     - Chains ``2t`` and ``2t + 1`` run through the 1,900-flop and
+       1,901-flop chains of tile ``t`` and then through 213 top flops next
+       to the tile's scan output, on ``clk_core``
    * - 16
-     - 2,542
+     - 2,109
      - The other ``clk_core`` flops of the top
    * - 17
      - 157
      - The ``clk_safety`` flops of the top
 
-A full load of the longest chain takes 2,546 cycles, 25.5 us at 100 MHz.
+A full load of the longest chain takes 2,114 cycles, 21.1 us at 100 MHz.
+Revision A's chains are longer (2,546 flops for chains 0 to 15 through
+2,360-flop tile chains and 186 top flops, and 2,542 for chain 16), so a
+test program is tied to the revision that it was made for.
 The scan shift simulation of the project shifts a pattern through every
 chain of the final netlist and checks its length and polarity.
 

@@ -91,7 +91,7 @@ Cluster ports
    * - ``scan_in[17:0]``, ``scan_out[17:0]``
      - in, out
      - shift
-     - Scan chains. Chains ``2t`` and ``2t+1`` run through tile ``t`` and then through 186 top flops, chains 16 and 17 through the rest of the top.
+     - Scan chains. Chains ``2t`` and ``2t+1`` run through tile ``t`` and then through 213 top flops in revision B (186 in revision A), chains 16 and 17 through the rest of the top.
 
 Tiles are numbered ``t = 4 * row + column``, with row 0 the north row and
 column 0 the west column. Chains 0 to 15 and 16 belong to ``clk_core``,

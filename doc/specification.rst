@@ -87,11 +87,12 @@ runs pass 1 and half B runs pass 2 of the same pixel two cycles later.
      - Starts each layer tile, holds each pass's parameter copy, pixel and
        step counters, and checks that the passes end two cycles apart.
    * - MAC halves A and B
-     - ``LANES`` lanes each, with operand, product and accumulator
-       registers.
+     - One activation register for all lanes, and ``LANES`` lanes each,
+       with a product-sum register and an accumulator. The lanes take their
+       weights straight from the weight SRAM.
    * - Realignment
-     - Rotates half B's results back by R. Half A's results take a
-       matching delay.
+     - Rotates half B's results back by R. Half A's results go straight to
+       pass 1's requantizer.
    * - Requantizers
      - One per pass. Rounding add, arithmetic shift and saturation to INT8.
    * - Signatures
@@ -269,8 +270,8 @@ waits under back-pressure is framed by that N, whatever the next layer tiles
 use. Pass 1 writes pixel ``p`` at address ``p``. Pass 2 writes nothing and
 only feeds its signature.
 
-A buffer is taken when its layer tile's first weight address is registered,
-and goes through the states below.
+A buffer is taken when its layer tile's pass 1 starts, four cycles before its
+first pass 1 accumulation, and goes through the states below.
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +364,9 @@ them:
 
 * the weight and activation SRAM arrays (the activation SRAM is read by
   both passes, and both weight SRAMs are written from the same words),
+* the activation SRAMs' wrappers: their address registers, the clock gate
+  in front of them and their read data, which both passes share, so that a
+  stuck address or gate feeds both the same word,
 * the link and the packet decoder, which feed both passes the same words,
 * the result buffers and the result port, which come after the compare.
 
@@ -414,7 +418,11 @@ port, with the port idle and ``result_ready`` high.
 
 The limit is 11 cycles, which leaves two spare cycles for stages that timing
 may still need. At most one of them may go between the signature and the
-compare. When the port is busy with an earlier layer tile the release is
+compare, and a stage added to one pass must be added to the other at the
+same place. Pass 1 ends three cycles before pass 2, and at K = 8 with N = 1
+the next layer tile's first pixel reaches pass 1's signature at the edge of
+the compare, which still reads the earlier value. A stage added to pass 2
+alone would make the compare read the next layer tile's pass 1 signature. When the port is busy with an earlier layer tile the release is
 later, and such cases are not counted.
 
 Top
@@ -658,7 +666,7 @@ inputs. A segment is as long as the mean of the 17 chains, rounded up, less
 a tile chain. Chain 16 keeps the top's other ``clk_core`` flops, and chain
 17 its ``clk_safety`` flops.
 
-.. list-table:: Chain lengths at ``LANES = 8``
+.. list-table:: Chain lengths of revision B at ``LANES = 8``
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -667,13 +675,13 @@ a tile chain. Chain 16 keeps the top's other ``clk_core`` flops, and chain
      - Tile flops
      - Length
    * - 0 to 15
-     - 186
-     - 2,360
-     - 2,546
+     - 213
+     - 1,900 or 1,901
+     - 2,113 or 2,114
    * - 16
-     - 2,542
+     - 2,109
      -
-     - 2,542
+     - 2,109
    * - 17
      - 157
      -
@@ -771,7 +779,8 @@ described as drawn, with the port edge to the south.
 * Below them a centre column about 42 um wide and 65 um tall (about
   2,700 um2) holds only the logic where both halves' 192 accumulator bits
   converge: realignment, requantizers, signatures, compare and buffer
-  control, about 7,000 cells of which about 1,560 are flops.
+  control, about 7,000 cells of which about 1,560 were flops in revision A
+  and about 1,360 are in revision B, which has no matching stage for pass 1.
 * The four result buffers stand at the port edge as two mirrored pairs, one
   at the inner end of each half, with their pins facing the centre.
 
@@ -990,8 +999,9 @@ macros of a tile. The drop is measured on the routed layout of each level
 with the activity of the workload.
 
 The cluster grid is sized for the tiles' current, since the top's own cells
-draw less than 10 mW. A tile draws 72.5 mW on the workload at TT, 104 mA on
-each rail at 0.7 V, and its abstract offers each rail as 20 horizontal M6
+draw less than 10 mW. A tile of revision A draws 72.5 mW on the workload at
+TT (its SRAMs 61.5 mW of it, their Liberty's power on the workload plus the
+3 mW that sign-off adds for each), 104 mA on each rail at 0.7 V, and its abstract offers each rail as 20 horizontal M6
 pins of 0.288 um at a pitch of 5.4 um. The cluster's sign-off takes a
 hardened tile's current at its centre, so each of these pins carries 5.2 mA
 into the cluster grid at the tile's centre line. Every M7 strap of the
@@ -1071,7 +1081,11 @@ rest on the macros' typical-only views and are estimates.
      - The lanes multiply the read data without a register, so the clock
        leads the registers by as much as the tree allows. A lead ``L``
        leaves the multiply 888.8 - 27 - 240 + ``L`` ps less wire and setup
-       at SS, and the macro's inputs keep 55 ps of hold plus ``L``.
+       at SS. The macro's inputs then keep about ``L`` - 31 ps more hold at
+       FF and about 737 - ``L`` ps for setup at SS, and the read data must
+       hold at the product register, which needs ``L`` below 196 ps (the
+       derated clock-to-output at FF) plus the shortest multiply path less
+       8 ps and the register's hold time.
    * - ``in_`` ports
      - 356 ps input delay
      - 888.8 - 356 - 27 = 505.8 ps inside the cluster
@@ -1097,7 +1111,8 @@ their pins, the view missed its netlist's slack by 5.9 ps.
 
 The tile's inputs carry a minimum delay of 3 ps in ``func``, counted from the
 mean clock arrival at the tile's registers. Every tile input is driven by a
-spine flop, except ``scan_en``, which case analysis holds in each mode. On
+spine flop, except ``scan_en``, which case analysis holds in each mode, and
+``scan_in``, which comes from a cluster port. On
 the routed cluster at FF the earliest input, a link input, arrived 6.9 ps
 after that mean, because the link station flop that drives it is clocked
 31 ps ahead of the mean and its clock-to-output and wire take 38 ps. The
@@ -1119,6 +1134,10 @@ therefore keeps margins at the slow corner:
   462 - 356 = 106 ps that the ECO removes with 14 ps to spare,
 * every ``out_`` path has at least 100 ps, which covers 445 - 356 = 89 ps
   with 11 ps to spare,
+* for the ECO revision to close with +25 ps, the ``in_`` paths, which the
+  ECO leaves where they are, need 131 ps in the base, while the ``out_``
+  paths gain the difference between the climb to the north edge and their
+  new wires of at most 40 um (``make eco-ports`` lists both sides),
 * the egress flops stay within 40 um of the east edge, so the ECO's new
   ``out_`` wires are shorter than the base revision's climb of about
   130 um to the north edge.
@@ -1279,7 +1298,7 @@ tile's power by about 0.1 mW and its area by about 30 um2.
        pass 2 (199 registers, 154 hold chains behind them), although the two
        passes meet only at the signature compare.
      - Pass 1 goes from its lanes straight to its requantizer, and the compare
-       comes three cycles after pass 1 completes instead of two.
+       allows three cycles between the two signatures instead of two.
      - +0.14
      - -103
 
@@ -1297,7 +1316,10 @@ Items checked and not taken:
 * Taking the lane result register out saved 176 um2 but no power, because the
   accumulators' wires to the centre column then switch in every cycle.
 
-In the top, item 6 takes its hold cells from 1,733 to about 550 in a trial.
+In the top, item 6 took the hold cells from 1,733 to 550 in a trial with
+release 1.3's tile. That is below the 682 that removing the 1,051 padding
+cells alone would leave, because the other repairs also placed fewer cells
+in that trial, which was not traced cell by cell.
 The ECO revision lost setup slack on ``out_ready`` (+12.7 ps in release 1.2)
 because the first gate behind the pin's buffer stood 115 um from the later
 pin. The base keeps the gates between ``out_ready`` and the egress registers
