@@ -8,7 +8,10 @@ come from a reading of the first routed layouts, their constraints, scripts
 and run records, and rows RR-1 to RR-3 from a review of release 1.1. Row
 RR-4 is a fault of release 1.2, and rows RV-1 to RV-8 come from a review of
 its planned metal fix by a reader who had only the specification, the
-interface and the plan. These are listed in their own tables below. Each fix is part of
+interface and the plan. Rows RB-1 to RB-8 and the open case RB-O1 come from
+a review of revision B's power and area plan by a reader who had only the
+specification with that plan and the interface. These are listed in their
+own tables below. Each fix is part of
 "Isfahan-NPU specification" and "Isfahan-NPU interface", and each row names
 the bench run or flow record that covers it. No requirement was eased.
 
@@ -365,10 +368,12 @@ the patch was written.
        The base revisions keep release 1.2's behaviour, listed as an
        erratum with a self-test workaround in the integration notes.
      - Bench run error_enable on the patched copy, which fails on the RTL
-       of release 1.2 with 25 broken rules (``make check-metal-bench-fails``,
-       in CI) and on six planted faults of the patch
-       (``make check-error-enable-faults``, in CI); sign-off of
-       ``cluster_metal`` and ``cluster_eco_metal``
+       of release 1.2 with 25 broken rules and on six planted faults of the
+       patch; sign-off of ``cluster_metal`` and ``cluster_eco_metal``
+       (release 1.3). Revision B has the fix in its RTL, and the same run
+       fails on copies with release 1.2's rule and with each planted fault
+       (``make check-error-enable-release12`` and
+       ``check-error-enable-faults``, in CI)
    * - RV-1
      - The plan timed only the four gates after ``config_write``. The
        enable bits' next values carry the core reset, which arrives at
@@ -444,3 +449,98 @@ the patch was written.
        sign-off as before.
      - Sign-off slack of every cluster revision
 
+
+Revision B review
+-----------------
+
+Revision B's plan (specification, section Power and area plan of revision
+B) was read case by case by a reviewer who had only the specification with
+the plan and the interface, after the trial layouts and before the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RB-1
+     - The base's margins (120 ps on ``in_``, 100 ps on ``out_``) leave an
+       ``in_`` path at the minimum with +14 ps after the ECO, below the ECO
+       revision's +25 ps, and the ``in_`` paths gain nothing from the ECO.
+       Fixing 259 such bits would take the ECO past 1,500 cells.
+     - Medium
+     - The specification gives the 131 ps that ``in_`` paths need in the
+       base for +25 ps in the ECO, and ``make eco-ports`` lists both sides.
+       Revision B's base keeps well over it.
+     - ``make eco-ports`` and the sign-off of ``cluster_eco`` (Cluster
+       sign-off 9)
+   * - RB-2
+     - At K = 8 and N = 1 the next layer tile's first pixel reaches pass 1's
+       signature at the edge of the compare. A spare stage added to pass 2
+       alone would move the compare one cycle later, to the next layer
+       tile's signature, and a faulty pass 1 followed by an identical pixel
+       would be released.
+     - Medium
+     - The release latency section allows a stage only in both passes at
+       the same place, and states the zero-cycle case.
+     - Tile bench runs bounds (K = 8, N = 1 back to back) and selftest (300
+       mismatching layer tiles at K = 8, N = 1, then a good one released)
+   * - RB-3
+     - The early weight SRAM clock's budget gave no lead at SS, misstated
+       the cost at the macro's inputs, and left out the hold of the read
+       data at the product register.
+     - Medium
+     - The budget gives the window of the lead. On revision B's layout the
+       lead is 82 to 86 ps at SS and 47 to 51 ps at FF, the read data keep
+       +70.7 ps of setup at SS and +138.4 ps of hold at FF.
+     - Sign-off slack of the tile; the Power 2 record in runs/
+   * - RB-4
+     - Removing 919 flops a tile shortens the tile chains, and the
+       interface's 186 top flops a segment would leave chain 16 the longest.
+     - Low
+     - The segments are rebalanced to 213 top flops, and the interface and
+       integration notes give revision B's lengths beside revision A's.
+     - Own scan shift check on every chain of the final netlists
+   * - RB-5
+     - The units table, the buffer timing, item 7's wording, the list of
+       tile inputs and the centre column's flop count were left from
+       revision A.
+     - Low
+     - Corrected in the specification.
+     - Reading of the specification
+   * - RB-6
+     - The top's trial figure of 550 hold cells is below the 682 that
+       removing the padding alone would leave.
+     - Low
+     - The plan says that the other repairs also placed fewer cells there,
+       and Power 2 gives revision B's counts.
+     - The Power 2 record in runs/
+   * - RB-7
+     - The cluster grid was sized for 72.5 mW a tile while the
+       specification counts 3 mW for each of the eight SRAMs.
+     - Low
+     - The specification says that a tile's SRAMs draw their Liberty power
+       plus 3 mW each, 61.5 mW of the 72.5 mW.
+     - Sign-off ir of the tile and the cluster
+   * - RB-8
+     - The clock gate in front of the activation SRAM's address register,
+       which both passes share, is a new site where one fault feeds both
+       passes the same word.
+     - Low
+     - The coverage section lists the activation SRAMs' wrappers outside
+       the dual pass's coverage, as the shared address register already
+       was.
+     - No test: outside the coverage by design
+   * - RB-O1
+     - Open case: a weight write could meet the delayed weight read if
+       ``link_ready`` rose for ``WEIGHTS`` before pass 2's last read.
+     - Open
+     - ``link_ready`` for ``WEIGHTS`` and ``CHECK_WEIGHT`` waits for every
+       slot to be free, which needs pass 2 inactive, so the first write is
+       registered two cycles after the last read. The SRAM port checker
+       asserts that no write meets a read on either weight SRAM.
+     - Tile bench with the SRAM port checker bound (sign-off bench, extra
+       run)
