@@ -321,3 +321,35 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      - 0
      - 0
      - SIGNOFF PASS at every level; own checks, metal own checks and views read-back PASS; tile, cluster and ECO layouts equal release 1.2's
+   * - `Power 1 <power_1.rst>`_
+     - release 1.3's power, gating, cells, hold cells and area split by unit
+     -
+     -
+     - 853 hold cells (tile), 1,733 (top)
+     -
+     -
+     - tile 10.540 mW of standard cells, 3,572.9 um2; top 6.911 mW, 3,920.7 um2
+   * - `Tile sign-off 6 <tile_signoff_6.rst>`_
+     - revision B's tile, whole sign-off with ``--record``
+     - +65.3 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0
+     - 20,494 cells, 3,202.8 um2, 70.13 mW
+   * - `Cluster sign-off 9 <cluster_signoff_9.rst>`_
+     - revision B's base and ECO revision; record and levels failed, then recorded
+     - +136.0 ps (base), +70.5 ps (ECO)
+     - 0
+     - +3.5 ps, +3.5 ps
+     - 0
+     - 0
+     - 24,897 and 23,870 placed cells, 3,829.1 and 3,690.7 um2, ECO 1,294 changes
+   * - `Power 2 <power_2.rst>`_
+     - revision B's power, cells, hold cells and area, against Power 1
+     -
+     -
+     - 256 hold cells (tile), 541 (top)
+     -
+     -
+     - tile 8.476 mW (-19.6%), 3,202.8 um2 (-10.4%); top 6.758 mW, 3,829.1 um2

@@ -1,9 +1,10 @@
 Power 1: where release 1.3 spends its power and area
 ====================================================
 
-This record measures the tile and the top of release 1.3 (commit 44b1dda,
-tile sign-off 28 and cluster sign-off 29 in ``signoff.csv``) before any
-change of revision B. Power is taken at TT on the workload, with the
+This record measures the tile and the top of release 1.3 (commit 44b1dda)
+before any change of revision B, on the sign-off runs of layouts that are
+byte for byte those of release 4 and of tile sign-off 5 and cluster
+sign-off 8. Power is taken at TT on the workload, with the
 activity, parasitics and Liberty of sign-off's power check, by
 ``make power-split-tile power-split-cluster`` (``check/power``). Each
 register's clock-pin power is its power with only the clock pin switching

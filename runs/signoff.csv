@@ -57,15 +57,15 @@ cluster_metal,timed_endpoints,24800
 cluster_metal,wire_length_um,410882
 tile,bench_effective_gmacs,18.002
 tile,bench_release_cycles,9
-tile,cell_area_um2,3572.95
+tile,cell_area_um2,3202.83
 tile,core_area_um2,15865.8
 tile,die_area_um2,16989.3
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.008098
+tile,hold_slack_ns,0.007633
 tile,period_ns,0.8888
-tile,power_mw,72.0761
-tile,setup_slack_ns,0.042977
-tile,synth_cells,19807
-tile,timed_endpoints,20740
-tile,wire_length_um,147725
+tile,power_mw,70.1334
+tile,setup_slack_ns,0.065297
+tile,synth_cells,18685
+tile,timed_endpoints,17050
+tile,wire_length_um,143969
