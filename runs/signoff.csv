@@ -1,60 +1,32 @@
 name,figure,value
 cluster,bench_effective_gmacs,144.01
-cluster,cell_area_um2,3920.71
+cluster,cell_area_um2,3829.06
 cluster,core_area_um2,168316
 cluster,die_area_um2,176523
 cluster,excepted_endpoints,632
 cluster,exceptions,16
-cluster,hold_slack_ns,0.009443
+cluster,hold_slack_ns,0.003498
 cluster,max_delays_ns,0.8888
 cluster,period_ns,0.8888
-cluster,power_mw,583.52
-cluster,setup_slack_ns,0.102496
+cluster,power_mw,567.825
+cluster,setup_slack_ns,0.136023
 cluster,synth_cells,14336
 cluster,timed_endpoints,24800
 cluster,wire_length_um,410184
 cluster_eco,bench_effective_gmacs,144.01
-cluster_eco,cell_area_um2,3792.71
+cluster_eco,cell_area_um2,3690.74
 cluster_eco,core_area_um2,168316
 cluster_eco,die_area_um2,176523
 cluster_eco,excepted_endpoints,632
 cluster_eco,exceptions,16
-cluster_eco,hold_slack_ns,0.009443
+cluster_eco,hold_slack_ns,0.003498
 cluster_eco,max_delays_ns,0.8888
 cluster_eco,period_ns,0.8888
-cluster_eco,power_mw,583.281
-cluster_eco,setup_slack_ns,0.012702
+cluster_eco,power_mw,567.573
+cluster_eco,setup_slack_ns,0.070467
 cluster_eco,synth_cells,14336
 cluster_eco,timed_endpoints,24800
 cluster_eco,wire_length_um,368314
-cluster_eco_metal,bench_effective_gmacs,144.01
-cluster_eco_metal,cell_area_um2,3792.71
-cluster_eco_metal,core_area_um2,168316
-cluster_eco_metal,die_area_um2,176523
-cluster_eco_metal,excepted_endpoints,632
-cluster_eco_metal,exceptions,16
-cluster_eco_metal,hold_slack_ns,0.009443
-cluster_eco_metal,max_delays_ns,0.8888
-cluster_eco_metal,period_ns,0.8888
-cluster_eco_metal,power_mw,583.287
-cluster_eco_metal,setup_slack_ns,0.012916
-cluster_eco_metal,synth_cells,14354
-cluster_eco_metal,timed_endpoints,24800
-cluster_eco_metal,wire_length_um,369009
-cluster_metal,bench_effective_gmacs,144.01
-cluster_metal,cell_area_um2,3920.71
-cluster_metal,core_area_um2,168316
-cluster_metal,die_area_um2,176523
-cluster_metal,excepted_endpoints,632
-cluster_metal,exceptions,16
-cluster_metal,hold_slack_ns,0.009443
-cluster_metal,max_delays_ns,0.8888
-cluster_metal,period_ns,0.8888
-cluster_metal,power_mw,583.526
-cluster_metal,setup_slack_ns,0.05604
-cluster_metal,synth_cells,14354
-cluster_metal,timed_endpoints,24800
-cluster_metal,wire_length_um,410882
 tile,bench_effective_gmacs,18.002
 tile,bench_release_cycles,9
 tile,cell_area_um2,3202.83
