@@ -124,37 +124,38 @@ spreads east and west from there. The table gives the mean insertion delay
 from each clock pin to the registers, and the port skew, which is the
 farthest that a register on a stream or error port lies from that mean
 arrival. The port budgets count from the mean arrival. The tiles' clock
-pins are reached earlier by their own trees' insertion delay (193.7 ps at
-SS), so the tile registers line up with the spine's. The worst clock slew
-at a register is 30.4 ps at TT. The figures are those of the base
-revision's whole sign-off run (cluster sign-off 8), and the ECO revision
-keeps the same tree (416.5 ps at SS). The Liberty views carry the insertion
-delay in their arcs.
+pins are reached earlier by their own trees' insertion delay (217.8 ps at
+SS in revision B, 193.7 ps in revision A), so the tile registers line up
+with the spine's. The worst clock slew at a register is 34.5 ps at TT. The
+figures are those of revision B's base in cluster sign-off 9, whose worst
+port skew over the three corners is 13.3 ps, and its ECO revision keeps the
+same tree (442.5 ps at SS). The Liberty views carry the insertion delay in
+their arcs, so read revision B's views, not revision A's.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 22 22 22 22
 
-   * - Corner
-     - ``clk_core`` latency
-     - ``clk_core`` port skew
-     - ``clk_safety`` latency
-     - ``clk_safety`` port skew
+   * - Corner (mean insertion delay)
+     - ``clk_core``, revision B
+     - ``clk_safety``, revision B
+     - ``clk_core``, revision A
+     - ``clk_safety``, revision A
    * - SS
+     - 442.8 ps
+     - 113.1 ps
      - 416.6 ps
-     - 13.1 ps
      - 135.3 ps
-     - 1.2 ps
    * - TT
+     - 335.8 ps
+     - 83.9 ps
      - 311.5 ps
-     - 11.7 ps
      - 101.5 ps
-     - 1.6 ps
    * - FF
+     - 274.5 ps
+     - 67.2 ps
      - 252.0 ps
-     - 10.0 ps
      - 82.3 ps
-     - 2.4 ps
 
 Resets
 ------
@@ -285,16 +286,18 @@ differs from the base revision in two ways:
 * the input delay budget is 462 ps and the output delay budget 445 ps.
 
 The outline, the other pins, the clocks, the resets and the scan chains are
-the same in both revisions. On the current base the ECO moves 267 cells,
-removes 1,182 and adds 31 hold buffers, 1,480 of the 1,500 that it may
-change.
+the same in both revisions. On revision B's base the ECO moves 267 cells and
+removes 1,027, 1,294 of the 1,500 that it may change, and adds none. On
+revision A's base it moved 267, removed 1,182 and added 31 hold buffers
+(1,480).
 
 The table gives the worst slack of each stream port group at SS and its
 hold at FF, as the layout tool times the final databases with sign-off's
-parasitics (``make eco-ports``). Sign-off's whole runs give the worst setup
-slack of each revision, +102.5 ps for the base and +12.7 ps for the ECO
-revision, both on the path from ``out_ready`` to a clock gate's enable
-(cluster sign-off 8, release 3).
+parasitics (``make eco-ports``), for revision B. Sign-off's whole runs give
+the worst setup slack of each configuration, +136.0 ps for the base and
++70.5 ps for the ECO revision, both on the path from ``out_ready`` to the
+egress skid buffer's clock gate (cluster sign-off 9), against +102.5 ps and
++12.7 ps in revision A.
 
 .. list-table::
    :header-rows: 1
@@ -306,25 +309,25 @@ revision, both on the path from ``out_ready`` to a clock gate's enable
      - ``out_``
      - ``out_ready``
    * - Base, setup at SS (356 ps)
-     - 153.7 ps
-     - 213.4 ps
-     - 132.9 ps
-     - 100.9 ps
+     - 223.0 ps
+     - 239.1 ps
+     - 148.9 ps
+     - 135.1 ps
    * - Base, hold at FF
-     - 21.4 ps
-     - 66.3 ps
-     - 67.3 ps
-     - 50.3 ps
+     - 5.0 ps
+     - 63.1 ps
+     - 70.1 ps
+     - 45.9 ps
    * - ECO, setup at SS (462 ps in, 445 ps out)
-     - 47.4 ps
-     - 106.9 ps
-     - 170.9 ps
-     - 12.7 ps
+     - 117.0 ps
+     - 132.5 ps
+     - 215.8 ps
+     - 68.5 ps
    * - ECO, hold at FF
-     - 20.3 ps
-     - 65.4 ps
-     - 31.6 ps
-     - 59.8 ps
+     - 4.0 ps
+     - 53.2 ps
+     - 16.1 ps
+     - 32.4 ps
 
 Revisions
 ---------
@@ -434,8 +437,24 @@ around the decoder, the nearest free ``NOR2x1`` or ``OAI22x1`` lies up to
 base. A later fix there needs longer wires or a free cell of another kind.
 
 Revision B needs no spare for the fix, so every spare of its two
-configurations is free. The figures in the other sections of these notes
-were measured on revision A's ``cluster`` and ``cluster_eco``.
+configurations is free. The figures in the other sections of these notes are
+revision B's unless they name revision A.
+
+When you move from revision A to revision B, the outline, the pins and their
+order, the budgets and the floorplan stay as they were, and the following
+change:
+
+* The timing views. The tiles' trees are 24 ps longer at SS, the cluster's
+  mean insertion delay of ``clk_core`` is 442.8 ps at SS against 416.6 ps,
+  and the port skew stays within 13.3 ps. Read the new views before you time
+  the SoC again.
+* The power. The cluster draws 567.8 mW on the workload at TT against
+  583.5 mW, and a tile 70.1 mW against 72.1 mW, so the current map of your
+  grid analysis changes.
+* The error enable, as given above, in both configurations.
+* The scan chains, which are shorter (section Scan), so test programs made
+  for revision A do not fit.
+* The spares, all of which are free again.
 
 Spare cells
 -----------
@@ -462,22 +481,22 @@ net ``spare_GG_low``.
      - Farthest cell from a spare of each kind
    * - Tile
      - 18
-     - 234, 1.07% of 21,821
+     - 234, 1.15% of 20,260
      - Two columns of four in each half, and one above each result buffer
        pair
-     - 23.7 um outside the centre column, 39.1 um inside it
+     - 23.5 um outside the centre column, 39.1 um inside it
    * - Cluster
      - 27
-     - 351, 1.33% of 26,311
+     - 351, 1.43% of 24,546
      - Eighteen along the spine, three each in the channels of the error
        interface, of the clock trunk and of the base revision's result
        outputs
-     - 26.7 um
+     - 27.6 um
    * - ECO revision
      - 27
-     - 351, 1.40% of 25,160
+     - 351, 1.49% of 23,519
      - As in the base
-     - 26.7 um
+     - 27.6 um
 
 ``make check-spares-tile``, ``check-spares-cluster`` and
 ``check-spares-eco`` list every group with its places and give these
@@ -525,9 +544,10 @@ connection from you.
 The static IR-drop limit of 2% per rail is counted from the cluster's
 supply pins, 1.0% in the cluster grid and 1.0% inside a tile, so your grid
 above those pins must stay within the SoC's own share on top of these. Each
-of the 64 SRAM macros is assumed to draw 3 mW. The cluster draws 583.5 mW
-on its workload at TT, 576.6 mW of it in the eight tiles, and its grid
-drops 0.296% (cluster sign-off 8). The drop and
+of the 64 SRAM macros is assumed to draw 3 mW on top of its Liberty power.
+Revision B's cluster draws 567.8 mW on its workload at TT, 561.1 mW of it in
+the eight tiles (70.1 mW each), and its grid drops 0.304% (cluster sign-off
+9). Revision A's drew 583.5 mW, 72.1 mW a tile, and dropped 0.296%. The drop and
 the power of the whole cluster are measured by the power and drop checks of
 sign-off, with the activity of the cluster's workload run, and are recorded
 in runs/.
