@@ -560,11 +560,12 @@ What is estimated or unchecked
   passes through an SRAM is an estimate.
 * The power and the IR drop assume 3 mW for each SRAM and come from the
   workload's activity at TT, without glitches.
-* The DRC deck of the kit is run on a sample of windows of each die. On the
-  layouts of release 1.2, runs with further seeds judged 995 of the
-  cluster's 1,836 windows and 147 of the tile's 192, with no marker (DRC
-  windows 1). The windows that were not drawn, most of them over the
-  tile's SRAMs, were not judged. The markers of the rules that stock blocks
+* The DRC deck of the kit is run on a sample of windows of each die. On
+  revision B's layouts, runs with further seeds judged 145 of the tile's
+  192 windows, 535 of the cluster's 1,836 and 541 of the ECO revision's,
+  with no marker (DRC windows 2), and on release 1.2's, 995 of the
+  cluster's. The windows that were not drawn, many of them over the tile's
+  SRAMs, were not judged. The markers of the rules that stock blocks
   break too are not judged either.
 * The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
   cells' pins, and the tiles are traced to their pins, not inside.

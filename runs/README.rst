@@ -353,3 +353,19 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      -
      -
      - tile 8.476 mW (-19.6%), 3,202.8 um2 (-10.4%); top 6.758 mW, 3,829.1 um2
+   * - `Release 5 <release_5.rst>`_
+     - release 1.4 (revision B), make signoff from a clean checkout, release bars, three configurations
+     - +65.3, +136.0, +70.5 ps
+     - 0
+     - +7.6 ps, +3.5 ps, +3.5 ps
+     - 0
+     - 0
+     - SIGNOFF PASS at every level; own checks and views read-back PASS; layouts equal the working build's
+   * - `DRC windows 2 <drc_windows_2.rst>`_
+     - the deck again on revision B's layouts with further seeds
+     -
+     -
+     -
+     -
+     - 0
+     - tile 145 of 192 windows judged (75.5%), cluster 535 of 1,836 (29.1%), ECO 541 (29.5%)

@@ -10,9 +10,9 @@ cluster,max_delays_ns,0.8888
 cluster,period_ns,0.8888
 cluster,power_mw,567.825
 cluster,setup_slack_ns,0.136023
-cluster,synth_cells,14336
-cluster,timed_endpoints,24800
-cluster,wire_length_um,410184
+cluster,synth_cells,14354
+cluster,timed_endpoints,24796
+cluster,wire_length_um,405450
 cluster_eco,bench_effective_gmacs,144.01
 cluster_eco,cell_area_um2,3690.74
 cluster_eco,core_area_um2,168316
@@ -24,9 +24,9 @@ cluster_eco,max_delays_ns,0.8888
 cluster_eco,period_ns,0.8888
 cluster_eco,power_mw,567.573
 cluster_eco,setup_slack_ns,0.070467
-cluster_eco,synth_cells,14336
-cluster_eco,timed_endpoints,24800
-cluster_eco,wire_length_um,368314
+cluster_eco,synth_cells,14354
+cluster_eco,timed_endpoints,24796
+cluster_eco,wire_length_um,362514
 tile,bench_effective_gmacs,18.002
 tile,bench_release_cycles,9
 tile,cell_area_um2,3202.83
