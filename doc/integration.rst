@@ -562,7 +562,7 @@ What is estimated or unchecked
   workload's activity at TT, without glitches.
 * The DRC deck of the kit is run on a sample of windows of each die. On
   revision B's layouts, runs with further seeds judged 145 of the tile's
-  192 windows, 535 of the cluster's 1,836 and 541 of the ECO revision's,
+  192 windows, 665 of the cluster's 1,836 and 676 of the ECO revision's,
   with no marker (DRC windows 2), and on release 1.2's, 995 of the
   cluster's. The windows that were not drawn, many of them over the tile's
   SRAMs, were not judged. The markers of the rules that stock blocks

@@ -368,4 +368,4 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      -
      -
      - 0
-     - tile 145 of 192 windows judged (75.5%), cluster 535 of 1,836 (29.1%), ECO 541 (29.5%)
+     - tile 145 of 192 windows judged (75.5%), cluster 665 of 1,836 (36.2%), ECO 676 (36.8%)
