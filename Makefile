@@ -5,6 +5,12 @@ THREADS := 4
 PYTHON := python3
 export THREADS
 
+# Grade that the flow implements
+# The constraints read GRADE: standard (1.125 GHz) or fast (1.25 GHz). Sign-off sets it in each
+# configuration's modes.
+GRADE := standard
+export GRADE
+
 include tools/tools.mk
 
 .PHONY: all ci synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile ci-place equivalence-tile check-floorplan early bench FORCE
@@ -45,7 +51,7 @@ tile_layout = BUILD_DIR=$(TILE) FLAVOURS='$(TILE_FLAVOURS)' $(LAYOUT)
 
 # Tile synthesis
 $(TILE)/1_synth.stamp: FORCE
-	$(call stamp,$(TILE_RTL) $(TILE_SDC) $(SYNTHESIS_SCRIPT) flow/lib/kit.tcl,LANES=$(TILE_LANES) FLAVOURS=$(TILE_FLAVOURS))
+	$(call stamp,$(TILE_RTL) $(TILE_SDC) $(SYNTHESIS_SCRIPT) flow/lib/kit.tcl,LANES=$(TILE_LANES) FLAVOURS=$(TILE_FLAVOURS) GRADE=$(GRADE))
 
 $(TILE)/1_synth.v: $(TILE)/1_synth.stamp
 	$(call synthesize,top npu_tile files "$(TILE_RTL)" sdc $(TILE_SDC) netlist $@ reports $(TILE)/synthesis \

@@ -55,16 +55,26 @@ set_input_delay {*}$safety_reference -min 0 [get_ports err_ready]
 set_output_delay {*}$safety_reference -max 4000 $error_outputs
 set_output_delay {*}$safety_reference -min 0 $error_outputs
 
+# Functional core period of the grade
+switch $::env(GRADE) {
+    standard {
+        set core_period 888.8
+    }
+    fast {
+        set core_period 800
+    }
+}
+
 # Reset synchronizers
 # Both resets are asynchronous at the pins and enter two-flop synchronizers only. Bound the wire to the first
 # stage as in functional mode, and drop hold.
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_core_n rst_safety_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_safety_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_safety_n}]
 
 # Error record handshake
 # The shift clocks on the two pins stay asynchronous, and the handshake keeps its functional bound. Hold does
 # not apply between them.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_safety]
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_safety] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_safety]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_safety] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_safety]
 set_false_path -hold -from [get_clocks clk_safety] -to [get_clocks clk_core]

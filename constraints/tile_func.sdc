@@ -1,7 +1,18 @@
 # Tile constraints, functional mode
 
+# Grade
+# GRADE selects the core period: standard (1.125 GHz) or fast (1.25 GHz). The flow implements the fast
+# grade, and both are signed off on the same layout.
+switch $::env(GRADE) {
+    standard {
+        set period 888.8
+    }
+    fast {
+        set period 800
+    }
+}
+
 # Core clock
-set period 888.8
 create_clock -name clk_core -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -30,7 +41,8 @@ set_load 4 [all_outputs]
 # Port delays from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
-set port_budget 356
+# Every port keeps 40% of the period, rounded up to the picosecond.
+set port_budget [expr {int(ceil(0.4 * $period))}]
 
 # Earliest input arrival
 # The inputs come from spine flops, and scan_en from a buffer tree under case analysis.

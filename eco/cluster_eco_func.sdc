@@ -1,7 +1,24 @@
 # Cluster ECO constraints, functional mode
 
+# Grade
+# GRADE selects the core period and the stream budgets: standard (1.125 GHz) or fast (1.25 GHz). The
+# fast grade's budgets keep the share of the cycle that 462 and 445 ps are of 888.8 ps, rounded up.
+switch $::env(GRADE) {
+    standard {
+        set period 888.8
+        set input_budget 462
+        set output_budget 445
+    }
+    fast {
+        set period 800
+        set input_budget 416
+        set output_budget 401
+    }
+}
+set port_budget [expr {int(ceil(0.4 * $period))}]
+
 # Core clock
-create_clock -name clk_core -period 888.8 [get_ports clk_core]
+create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -32,16 +49,16 @@ set safety_reference [at_mean_arrival clk_safety]
 
 # Input stream
 set stream_inputs [get_ports {in_valid in_last in_data[*]}]
-set_input_delay {*}$core_reference -max 462 $stream_inputs
+set_input_delay {*}$core_reference -max $input_budget $stream_inputs
 set_input_delay {*}$core_reference -min 0 $stream_inputs
-set_output_delay {*}$core_reference -max 462 [get_ports in_ready]
+set_output_delay {*}$core_reference -max $input_budget [get_ports in_ready]
 set_output_delay {*}$core_reference -min 0 [get_ports in_ready]
 
 # Result stream
 set result_outputs [get_ports {out_valid out_data[*] out_keep[*] out_last[*] out_row}]
-set_output_delay {*}$core_reference -max 445 $result_outputs
+set_output_delay {*}$core_reference -max $output_budget $result_outputs
 set_output_delay {*}$core_reference -min 0 $result_outputs
-set_input_delay {*}$core_reference -max 445 [get_ports out_ready]
+set_input_delay {*}$core_reference -max $output_budget [get_ports out_ready]
 set_input_delay {*}$core_reference -min 0 [get_ports out_ready]
 
 # Error interface
@@ -56,9 +73,9 @@ set_input_delay {*}$safety_reference -min 0 [get_ports err_ready]
 # in this mode, because with scan_en low no flop captures scan_in and no tester samples scan_out.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]}]
-set_input_delay {*}$core_reference -max 356 $core_scan_inputs
+set_input_delay {*}$core_reference -max $port_budget $core_scan_inputs
 set_input_delay {*}$core_reference -min 0 $core_scan_inputs
-set_output_delay {*}$core_reference -max 356 $core_scan_outputs
+set_output_delay {*}$core_reference -max $port_budget $core_scan_outputs
 set_output_delay {*}$core_reference -min 0 $core_scan_outputs
 set_input_delay {*}$safety_reference -max 2000 [get_ports {scan_in[17]}]
 set_input_delay {*}$safety_reference -min 0 [get_ports {scan_in[17]}]
@@ -70,14 +87,14 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Reset synchronizers
 # Both resets are asynchronous at the pins and enter two-flop synchronizers only. Bound the wire to the first
 # stage to one core period so that either edge is seen within a cycle at every synchronizer, and drop hold.
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_core_n rst_safety_n}]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_core_n rst_safety_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_safety_n}]
 
 # Error record handshake
 # The request and acknowledge cross through two-flop synchronizers, and the held record is sampled only after
 # the synchronized request. One core period bounds the skew between record and request to a fraction of a
 # safety cycle. Hold does not apply between the asynchronous clocks.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_safety]
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_safety] -to [get_clocks clk_core]
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_safety]
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk_safety] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_safety]
 set_false_path -hold -from [get_clocks clk_safety] -to [get_clocks clk_core]

@@ -20,7 +20,7 @@ cluster_layout = BUILD_DIR=$(CLUSTER) FLAVOURS='$(CLUSTER_FLAVOURS)' TILE_LEF=$(
 
 # Cluster synthesis, the tile as a black box
 $(CLUSTER)/1_synth.stamp: FORCE
-	$(call stamp,$(CLUSTER_RTL) $(CLUSTER_SDC) $(SYNTHESIS_SCRIPT) flow/lib/kit.tcl,FLAVOURS=$(CLUSTER_FLAVOURS))
+	$(call stamp,$(CLUSTER_RTL) $(CLUSTER_SDC) $(SYNTHESIS_SCRIPT) flow/lib/kit.tcl,FLAVOURS=$(CLUSTER_FLAVOURS) GRADE=$(GRADE))
 
 $(CLUSTER)/1_synth.v: $(CLUSTER)/1_synth.stamp
 	$(call synthesize,top npu_cluster files "$(CLUSTER_RTL)" sdc $(CLUSTER_SDC) netlist $@ reports $(CLUSTER)/synthesis \

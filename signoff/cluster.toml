@@ -11,10 +11,12 @@ gds = "build/cluster/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/cluster_func.sdc"]
+vars = { GRADE = "standard" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cluster_shift.sdc"]
+vars = { GRADE = "standard" }
 
 # Hardened tile, placed eight times
 [[macro]]

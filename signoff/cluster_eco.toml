@@ -11,10 +11,12 @@ gds = "build/cluster_eco/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["eco/cluster_eco_func.sdc"]
+vars = { GRADE = "standard" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cluster_shift.sdc"]
+vars = { GRADE = "standard" }
 
 # Routed base revision
 # The result pins move, so pins and pin order are not kept. The exceptions stand in

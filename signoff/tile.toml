@@ -11,10 +11,12 @@ gds = "build/tile/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tile_func.sdc"]
+vars = { GRADE = "standard" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tile_shift.sdc"]
+vars = { GRADE = "standard" }
 
 [[macro]]
 name = "fakeram_256x128"
