@@ -159,6 +159,7 @@ FORCE:
 -include flow/cluster.mk
 -include check/checks.mk
 -include check/power.mk
+-include check/timing_units.mk
 -include flow/pictures.mk
 -include eco/eco.mk
 -include flow/views.mk

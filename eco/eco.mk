@@ -66,32 +66,41 @@ $(ECO)/equivalence_hints:
 equivalence-cluster-eco: $(ECO)/5_route_functional.v | $(ECO)/equivalence_hints
 	$(call equivalence_check,npu_cluster,$(ECO)/equivalence,$(ECO)/5_route_functional.v,$(ECO)/equivalence_hints,--blackbox npu_tile $(CLUSTER_RTL),,clk_core clk_safety,scan_out,$(CLUSTER_FLAVOURS))
 
-# Port slack of both revisions
+# Port slack of both revisions at both grades
 # The final databases are read as they stand, so that the figures never start the flow. Each revision is
 # timed on the parasitics of its own sign-off run where that run read this layout, else on an extraction
-# of its own. The base is timed at the ECO's budgets too.
+# of its own. Both grades' runs read the same layout, so the standard grade's parasitics serve both. The
+# base is timed at the ECO's budgets too.
 PORTS := $(BUILD)/ports
 PORTS_BASE_PARASITICS ?= $(BUILD)/signoff/cluster/parasitics
 PORTS_ECO_PARASITICS ?= $(BUILD)/signoff/cluster_eco/parasitics
 
-# $(call port_slack,REVISION,CORNER,DATABASE,SDC,PARASITICS)
-port_slack = REVISION=$(1) CORNER=$(2) LAYOUT_DB=$(3) SDC=$(4) PARASITICS=$(5) \
-	TILE_LIBERTY=$(TILE)/views/npu_tile_$(2).lib FLAVOURS='$(CLUSTER_FLAVOURS)' REPORT=$(PORTS)/$(1)_$(2).tsv \
-	$(LAYOUT) -log $(PORTS)/$(1)_$(2).log eco/cluster_ports.tcl > /dev/null \
-	|| { grep -h "^ports:" $(PORTS)/$(1)_$(2).log; tail -3 $(PORTS)/$(1)_$(2).log; exit 1; }; \
-	grep -h "^ports:" $(PORTS)/$(1)_$(2).log
+# $(call port_slack,REVISION,CORNER,DATABASE,SDC,PARASITICS,GRADE)
+port_slack = GRADE=$(6) REVISION=$(1)_$(6) CORNER=$(2) LAYOUT_DB=$(3) SDC=$(4) PARASITICS=$(5) \
+	TILE_LIBERTY=$(TILE)/views/npu_tile_$(2).lib FLAVOURS='$(CLUSTER_FLAVOURS)' REPORT=$(PORTS)/$(1)_$(6)_$(2).tsv \
+	$(LAYOUT) -log $(PORTS)/$(1)_$(6)_$(2).log eco/cluster_ports.tcl > /dev/null \
+	|| { grep -h "^ports:" $(PORTS)/$(1)_$(6)_$(2).log; tail -3 $(PORTS)/$(1)_$(6)_$(2).log; exit 1; }; \
+	grep -h "^ports:" $(PORTS)/$(1)_$(6)_$(2).log
+
+# $(call eco_ports_grade,GRADE)
+define eco_ports_grade
+	@$(call port_slack,base,SS,$(CLUSTER)/6_final.odb,constraints/cluster_func.sdc,$(PORTS_BASE_PARASITICS),$(1))
+	@$(call port_slack,base,FF,$(CLUSTER)/6_final.odb,constraints/cluster_func.sdc,$(PORTS_BASE_PARASITICS),$(1))
+	@$(call port_slack,base_at_eco_budgets,SS,$(CLUSTER)/6_final.odb,eco/cluster_eco_func.sdc,$(PORTS_BASE_PARASITICS),$(1))
+	@$(call port_slack,base_at_eco_budgets,FF,$(CLUSTER)/6_final.odb,eco/cluster_eco_func.sdc,$(PORTS_BASE_PARASITICS),$(1))
+	@$(call port_slack,eco,SS,$(ECO)/6_final.odb,eco/cluster_eco_func.sdc,$(PORTS_ECO_PARASITICS),$(1))
+	@$(call port_slack,eco,FF,$(ECO)/6_final.odb,eco/cluster_eco_func.sdc,$(PORTS_ECO_PARASITICS),$(1))
+endef
 
 eco-ports:
 	@mkdir -p $(PORTS)
 	@rm -f $(PORTS)/*.tsv
-	@$(call port_slack,base,SS,$(CLUSTER)/6_final.odb,constraints/cluster_func.sdc,$(PORTS_BASE_PARASITICS))
-	@$(call port_slack,base,FF,$(CLUSTER)/6_final.odb,constraints/cluster_func.sdc,$(PORTS_BASE_PARASITICS))
-	@$(call port_slack,base_at_eco_budgets,SS,$(CLUSTER)/6_final.odb,eco/cluster_eco_func.sdc,$(PORTS_BASE_PARASITICS))
-	@$(call port_slack,base_at_eco_budgets,FF,$(CLUSTER)/6_final.odb,eco/cluster_eco_func.sdc,$(PORTS_BASE_PARASITICS))
-	@$(call port_slack,eco,SS,$(ECO)/6_final.odb,eco/cluster_eco_func.sdc,$(PORTS_ECO_PARASITICS))
-	@$(call port_slack,eco,FF,$(ECO)/6_final.odb,eco/cluster_eco_func.sdc,$(PORTS_ECO_PARASITICS))
-	@{ echo "revision slack_ps in_ in_ready out_ out_ready"; \
-	for revision in base base_at_eco_budgets eco; do \
-		echo "$$revision setup_SS $$(cut -f5 $(PORTS)/$${revision}_SS.tsv | paste -sd ' ')"; \
-		echo "$$revision hold_FF $$(cut -f5 $(PORTS)/$${revision}_FF.tsv | paste -sd ' ')"; \
+	$(call eco_ports_grade,standard)
+	$(call eco_ports_grade,fast)
+	@{ echo "revision grade slack_ps in_ in_ready out_ out_ready"; \
+	for grade in standard fast; do \
+		for revision in base base_at_eco_budgets eco; do \
+			echo "$$revision $$grade setup_SS $$(cut -f5 $(PORTS)/$${revision}_$${grade}_SS.tsv | paste -sd ' ')"; \
+			echo "$$revision $$grade hold_FF $$(cut -f5 $(PORTS)/$${revision}_$${grade}_FF.tsv | paste -sd ' ')"; \
+		done; \
 	done; } | column -t | tee $(PORTS)/ports.txt

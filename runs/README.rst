@@ -369,3 +369,11 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      -
      - 0
      - tile 145 of 192 windows judged (75.5%), cluster 665 of 1,836 (36.2%), ECO 676 (36.8%)
+   * - `Speed 1 <speed_1.rst>`_
+     - revision B's routed layouts timed at 800 ps (fast grade), timing group only, and a threshold trial at placement
+     - tile -23.5 ps, top +65.0 ps, ECO +25.7 ps
+     - tile -1,432 ps (160 endpoints)
+     - +7.6 ps, +3.5 ps, +3.5 ps
+     -
+     -
+     - trial: SLVT swap alone took the placed tile from -79.7 to +10.4 ps with 12.7% SLVT
