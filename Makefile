@@ -6,10 +6,15 @@ PYTHON := python3
 export THREADS
 
 # Grade that the flow implements
-# The constraints read GRADE: standard (1.125 GHz) or fast (1.25 GHz). Sign-off sets it in each
-# configuration's modes.
-GRADE := standard
+# The constraints read GRADE: standard (1.125 GHz) or fast (1.25 GHz). The layout is built at the fast
+# grade and signed off at both, and sign-off sets GRADE in each configuration's modes.
+GRADE := fast
 export GRADE
+
+# Grade of synthesis
+# Synthesis at the fast grade widened the lanes' carry networks for 6% more tile area, where the
+# layout's SLVT cells on the late paths close the fast grade at no area (runs, Speed 2).
+SYNTHESIS_GRADE := standard
 
 include tools/tools.mk
 
@@ -17,11 +22,11 @@ include tools/tools.mk
 all: place-tile
 
 # Checks of every landing
-# The benches of both levels and the flow's checks run side by side. The error enable run then goes
-# on copies of the RTL with release 1.2's rule and with its planted faults.
+# The benches of both levels at both grades and the flow's checks run side by side. The error enable run
+# then goes on copies of the RTL with release 1.2's rule and with its planted faults.
 .PHONY: ci-flow
 ci:
-	$(MAKE) -j 4 bench-tile $(if $(wildcard signoff/cluster.toml),bench-cluster) ci-flow
+	$(MAKE) -j 4 bench-tile $(if $(wildcard signoff/cluster.toml),bench-cluster) bench-fast ci-flow
 	$(MAKE) check-error-enable-release12 check-error-enable-faults
 
 ci-flow:
@@ -43,7 +48,8 @@ flow_library := $(wildcard flow/lib/*.tcl)
 # Tile settings
 TILE := $(BUILD)/tile
 TILE_LANES := 8
-TILE_FLAVOURS := LVT
+TILE_FLAVOURS := LVT SLVT
+TILE_SYNTHESIS_FLAVOURS := LVT
 TILE_RTL := $(call design_files,designs/tile.json)
 TILE_SDC := constraints/tile_func.sdc
 TILE_SETUP := flow/tile/setup.tcl $(flow_library) $(TILE_SDC)
@@ -51,11 +57,11 @@ tile_layout = BUILD_DIR=$(TILE) FLAVOURS='$(TILE_FLAVOURS)' $(LAYOUT)
 
 # Tile synthesis
 $(TILE)/1_synth.stamp: FORCE
-	$(call stamp,$(TILE_RTL) $(TILE_SDC) $(SYNTHESIS_SCRIPT) flow/lib/kit.tcl,LANES=$(TILE_LANES) FLAVOURS=$(TILE_FLAVOURS) GRADE=$(GRADE))
+	$(call stamp,$(TILE_RTL) $(TILE_SDC) $(SYNTHESIS_SCRIPT) flow/lib/kit.tcl,LANES=$(TILE_LANES) FLAVOURS=$(TILE_SYNTHESIS_FLAVOURS) GRADE=$(SYNTHESIS_GRADE))
 
 $(TILE)/1_synth.v: $(TILE)/1_synth.stamp
-	$(call synthesize,top npu_tile files "$(TILE_RTL)" sdc $(TILE_SDC) netlist $@ reports $(TILE)/synthesis \
-		parameters LANES=$(TILE_LANES) flavours "$(TILE_FLAVOURS)" resets rst_n) > $(TILE)/1_synth.log 2>&1 \
+	GRADE=$(SYNTHESIS_GRADE) $(call synthesize,top npu_tile files "$(TILE_RTL)" sdc $(TILE_SDC) netlist $@ reports $(TILE)/synthesis \
+		parameters LANES=$(TILE_LANES) flavours "$(TILE_SYNTHESIS_FLAVOURS)" resets rst_n) > $(TILE)/1_synth.log 2>&1 \
 		|| { tail -20 $(TILE)/1_synth.log; exit 1; }
 	@grep -h "^cells\|^area\|^worst slack" $(TILE)/synthesis/synthesis.txt
 
@@ -63,7 +69,7 @@ synth-tile: $(TILE)/1_synth.v
 
 # Tile floorplan, pins, power grid and scan swap
 $(TILE)/2_floorplan.stamp: $(TILE)/1_synth.v FORCE
-	$(call stamp,$(TILE)/1_synth.v flow/tile/floorplan.tcl $(TILE_SETUP),FLAVOURS=$(TILE_FLAVOURS))
+	$(call stamp,$(TILE)/1_synth.v flow/tile/floorplan.tcl $(TILE_SETUP),FLAVOURS=$(TILE_FLAVOURS) GRADE=$(GRADE))
 
 $(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.stamp
 	$(tile_layout) -log $(TILE)/2_floorplan.log flow/tile/floorplan.tcl > /dev/null \
@@ -139,9 +145,10 @@ check-floorplan: $(TILE)/3_place.odb
 	$(PYTHON) check/floorplan $(TILE)/3_place.def --floorplan-log $(TILE)/2_floorplan.log
 
 # Early sign-off of the constraints and taps
+# Early sign-off of the placed levels, at the fast grade that the flow implements
 early: $(TILE)/3_place.odb $(if $(wildcard flow/cluster.mk),views-tile place-cluster)
-	signoff run -j $(THREADS) signoff/tile.toml --early $(TILE)/3_place.def
-	$(if $(wildcard flow/cluster.mk),signoff run -j $(THREADS) signoff/cluster.toml --early $(BUILD)/cluster/3_place.def)
+	signoff run -j $(THREADS) signoff/tile_fast.toml --early $(TILE)/3_place.def
+	$(if $(wildcard flow/cluster.mk),signoff run -j $(THREADS) signoff/cluster_fast.toml --early $(BUILD)/cluster/3_place.def)
 
 # Testbench runs on the RTL
 # The two levels run side by side, since their mutants take most of the time and neither fills the cores.
@@ -153,6 +160,15 @@ bench-tile bench-cluster: bench-%:
 	@mkdir -p $(BUILD)
 	signoff run -j $(THREADS) signoff/$*.toml --only $(bench_checks) > $(BUILD)/bench_$*.log 2>&1; \
 		status=$$?; tail -n 40 $(BUILD)/bench_$*.log; exit $$status
+
+# The fast grade's benches run at 800 ps, the coverage and mutants being those of the same RTL and bench.
+.PHONY: bench-fast bench-tile_fast bench-cluster_fast
+bench-fast: bench-tile_fast $(if $(wildcard signoff/cluster_fast.toml),bench-cluster_fast)
+
+bench-tile_fast bench-cluster_fast: bench-%:
+	@mkdir -p $(BUILD)
+	signoff run -j $(THREADS) signoff/$*.toml --only design,bench > $(BUILD)/bench_$*.log 2>&1; \
+		status=$$?; tail -n 20 $(BUILD)/bench_$*.log; exit $$status
 
 FORCE:
 
@@ -172,22 +188,23 @@ final_checks = CHECK_STAGE=6_final \
 	TIMING_TILE_SPEF_SS=$(BUILD)/signoff/tile/parasitics/SS.spef TIMING_TILE_SPEF_FF=$(BUILD)/signoff/tile/parasitics/FF.spef \
 	TIMING_CLUSTER_SPEF_SS=$(BUILD)/signoff/cluster/parasitics/SS.spef TIMING_CLUSTER_SPEF_FF=$(BUILD)/signoff/cluster/parasitics/FF.spef
 
-.PHONY: signoff signoff-tile signoff-cluster signoff-cluster_eco
 SIGNOFF_FLAGS ?=
-signoff_revisions := cluster $(if $(wildcard signoff/cluster_eco.toml),cluster_eco)
+signoff_revisions := cluster cluster_fast $(if $(wildcard signoff/cluster_eco.toml),cluster_eco cluster_eco_fast)
+.PHONY: signoff signoff-tile signoff-tile_fast $(addprefix signoff-,$(signoff_revisions))
 
-# The tile runs first, because each cluster revision's levels check reads the tile's run, and the
-# cluster revisions then run side by side. Every step runs, and the failed ones are listed at the end.
+# The tile's two grades run first, side by side, because each cluster configuration's levels check
+# reads a tile run, and the four cluster configurations then run side by side. Every step runs, and
+# the failed ones are listed at the end.
 signoff: views-tile finish-cluster $(if $(wildcard eco/eco.mk),eco-cluster) views
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
-	$(MAKE) signoff-tile
+	$(MAKE) -j 2 signoff-tile signoff-tile_fast
 	$(MAKE) -j 4 $(addprefix signoff-,$(signoff_revisions))
 	$(MAKE) own-checks $(final_checks) || echo own-checks >> $(BUILD)/signoff.failed
 	$(MAKE) check-views || echo check-views >> $(BUILD)/signoff.failed
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "signoff: FAIL:" $$(cat $(BUILD)/signoff.failed); exit 1; fi
 	@echo "signoff: every level and own check passed"
 
-signoff-tile signoff-cluster signoff-cluster_eco: signoff-%:
+signoff-tile signoff-tile_fast $(addprefix signoff-,$(signoff_revisions)): signoff-%:
 	@echo "signoff: $*, log in $(BUILD)/signoff_$*.log"
 	@signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$*.toml > $(BUILD)/signoff_$*.log 2>&1 \
 		|| echo $* >> $(BUILD)/signoff.failed; grep -h "^SIGNOFF\|^FAIL\|^ERROR" $(BUILD)/signoff_$*.log

@@ -1,7 +1,7 @@
 # Own checks
 
 .PHONY: own-checks check-selftest check-scan-tile check-scan-cluster check-reset-tile check-reset-cluster \
-	check-reset-tile-netlist check-reset-cluster-netlist check-flat-timing check-targets-tile check-targets-cluster \
+	check-reset-tile-netlist check-reset-cluster-netlist check-flat-timing check-targets-tile check-targets-cluster check-targets-eco \
 	check-sram-ports check-spares-tile check-spares-cluster check-spares-eco
 
 CHECKS := $(BUILD)/checks
@@ -36,7 +36,7 @@ TIMING_CLUSTER_SDC ?= constraints/cluster_func.sdc
 TIMING_FLAVOURS ?= $(sort LVT $(TILE_FLAVOURS) $(CLUSTER_FLAVOURS))
 
 own_checks := check-scan-tile check-scan-cluster check-reset-tile check-reset-cluster check-reset-tile-netlist \
-	check-reset-cluster-netlist check-flat-timing check-targets-tile check-targets-cluster check-sram-ports \
+	check-reset-cluster-netlist check-flat-timing check-targets-tile check-targets-cluster check-targets-eco check-sram-ports \
 	check-spares-tile check-spares-cluster check-spares-eco
 
 # Every own check on the current layouts, each run whatever the others gave
@@ -103,7 +103,8 @@ check-sram-ports: $(CELL_MODELS)
 	$(PYTHON) check/sram_ports --models $(CELL_MODELS) --simulator '$(SIMULATE)' --timeout $(CHECK_TIMEOUT) \
 		--work $(CHECKS)/sram_ports $(if $(SRAM_PORT_CASE),--case $(SRAM_PORT_CASE))
 
-# Flat timing of both levels at the slow and fast corners
+# Flat timing of both levels at the slow and fast corners, at both grades
+TIMING_GRADES ?= standard fast
 flat_timing = TILE_NETLIST=$(TIMING_TILE_NETLIST) CLUSTER_NETLIST=$(TIMING_CLUSTER_NETLIST) CLOCKS=$(TIMING_CLOCKS) CLUSTER_SDC=$(TIMING_CLUSTER_SDC) \
 	FLAVOURS='$(TIMING_FLAVOURS)' timeout $(CHECK_TIMEOUT) $(LAYOUT)
 timing_inputs = $(TIMING_TILE_NETLIST) $(TIMING_TILE_SPEF_SS) $(TIMING_TILE_SPEF_FF) \
@@ -112,12 +113,14 @@ timing_inputs = $(TIMING_TILE_NETLIST) $(TIMING_TILE_SPEF_SS) $(TIMING_TILE_SPEF
 check-flat-timing: $(sort $(call exported,$(timing_inputs)))
 	@mkdir -p $(CHECKS)/timing
 	@status=0; \
-	for corner in SS FF; do \
-		if [ $$corner = SS ]; then tile=$(TIMING_TILE_SPEF_SS); cluster=$(TIMING_CLUSTER_SPEF_SS); \
-		else tile=$(TIMING_TILE_SPEF_FF); cluster=$(TIMING_CLUSTER_SPEF_FF); fi; \
-		CORNER=$$corner TILE_SPEF=$$tile CLUSTER_SPEF=$$cluster REPORT=$(CHECKS)/timing/paths_$$corner.txt \
-			$(flat_timing) -log $(CHECKS)/timing/flat_$$corner.log check/flat_timing.tcl > /dev/null || status=1; \
-		grep -h "^flat timing:" $(CHECKS)/timing/flat_$$corner.log; \
+	for grade in $(TIMING_GRADES); do \
+		for corner in SS FF; do \
+			if [ $$corner = SS ]; then tile=$(TIMING_TILE_SPEF_SS); cluster=$(TIMING_CLUSTER_SPEF_SS); \
+			else tile=$(TIMING_TILE_SPEF_FF); cluster=$(TIMING_CLUSTER_SPEF_FF); fi; \
+			GRADE=$$grade CORNER=$$corner TILE_SPEF=$$tile CLUSTER_SPEF=$$cluster REPORT=$(CHECKS)/timing/paths_$${grade}_$$corner.txt \
+				$(flat_timing) -log $(CHECKS)/timing/flat_$${grade}_$$corner.log check/flat_timing.tcl > /dev/null || status=1; \
+			grep -h "^flat timing:" $(CHECKS)/timing/flat_$${grade}_$$corner.log; \
+		done; \
 	done; \
 	exit $$status
 
@@ -127,6 +130,9 @@ check-targets-tile:
 
 check-targets-cluster:
 	$(PYTHON) check/targets cluster $(CHECK_CLUSTER_DEF) --tile-lef $(CHECK_TILE_LEF)
+
+check-targets-eco:
+	$(PYTHON) check/targets cluster_eco $(ECO)/6_final.def --tile-lef $(CHECK_TILE_LEF)
 
 # Spare cell groups of each level
 # The plan places a group within 25 um of every cell. The reach is measured to each kind's own cell,

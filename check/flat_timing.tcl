@@ -17,7 +17,7 @@ foreach path [list $tile_netlist $tile_spef $cluster_netlist $cluster_spef] {
         exit 1
     }
 }
-puts "flat timing: corner $corner, $cluster_netlist over $tile_netlist"
+puts "flat timing: corner $corner, grade $::env(GRADE), $cluster_netlist over $tile_netlist"
 
 # Both netlists on the corner's libraries
 read_timing_views $corner $flavours
@@ -110,7 +110,7 @@ if {abs($setup) > 1e30 || abs($hold) > 1e30} {
     puts "flat timing: FAIL, no constrained path"
     exit 1
 }
-puts [format "flat timing: corner %s, setup WNS %.1f ps, hold WNS %.1f ps, paths in %s" $corner $setup $hold $report]
+puts [format "flat timing: corner %s, grade %s, setup WNS %.1f ps, hold WNS %.1f ps, paths in %s" $corner $::env(GRADE) $setup $hold $report]
 if {$setup < 0 || $hold < 0} {
     puts "flat timing: FAIL, negative slack at corner $corner"
     incr failed

@@ -4,7 +4,7 @@
 
 POWER_SPLIT ?= $(BUILD)/power
 POWER_KIT ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-POWER_FLAVOURS ?= RVT LVT
+POWER_FLAVOURS ?= RVT LVT SLVT
 POWER_MACROS ?= fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 POWER_TIMER ?= openroad -no_splash -no_init -threads $(THREADS) -exit
 

@@ -20,10 +20,10 @@ cluster_layout = BUILD_DIR=$(CLUSTER) FLAVOURS='$(CLUSTER_FLAVOURS)' TILE_LEF=$(
 
 # Cluster synthesis, the tile as a black box
 $(CLUSTER)/1_synth.stamp: FORCE
-	$(call stamp,$(CLUSTER_RTL) $(CLUSTER_SDC) $(SYNTHESIS_SCRIPT) flow/lib/kit.tcl,FLAVOURS=$(CLUSTER_FLAVOURS) GRADE=$(GRADE))
+	$(call stamp,$(CLUSTER_RTL) $(CLUSTER_SDC) $(SYNTHESIS_SCRIPT) flow/lib/kit.tcl,FLAVOURS=$(CLUSTER_FLAVOURS) GRADE=$(SYNTHESIS_GRADE))
 
 $(CLUSTER)/1_synth.v: $(CLUSTER)/1_synth.stamp
-	$(call synthesize,top npu_cluster files "$(CLUSTER_RTL)" sdc $(CLUSTER_SDC) netlist $@ reports $(CLUSTER)/synthesis \
+	GRADE=$(SYNTHESIS_GRADE) $(call synthesize,top npu_cluster files "$(CLUSTER_RTL)" sdc $(CLUSTER_SDC) netlist $@ reports $(CLUSTER)/synthesis \
 		flavours "$(CLUSTER_FLAVOURS)" resets "rst_core_n rst_safety_n" blackboxes npu_tile) > $(CLUSTER)/1_synth.log 2>&1 \
 		|| { tail -20 $(CLUSTER)/1_synth.log; exit 1; }
 	@grep -h "^cells\|^area\|^worst slack" $(CLUSTER)/synthesis/synthesis.txt
@@ -32,7 +32,7 @@ synth-cluster: $(CLUSTER)/1_synth.v
 
 # Cluster floorplan, pins, power grid, track reservation and scan swap
 $(CLUSTER)/2_floorplan.stamp: $(CLUSTER)/1_synth.v $(TILE_LEF) $(TILE_LIBERTY) FORCE
-	$(call stamp,$(CLUSTER)/1_synth.v $(TILE_LEF) $(CLUSTER_FLOORPLAN) $(CLUSTER_SETUP),FLAVOURS=$(CLUSTER_FLAVOURS))
+	$(call stamp,$(CLUSTER)/1_synth.v $(TILE_LEF) $(CLUSTER_FLOORPLAN) $(CLUSTER_SETUP),FLAVOURS=$(CLUSTER_FLAVOURS) GRADE=$(GRADE))
 
 $(CLUSTER)/2_floorplan.odb: $(CLUSTER)/2_floorplan.stamp
 	$(cluster_layout) -log $(CLUSTER)/2_floorplan.log flow/cluster/floorplan.tcl > /dev/null \

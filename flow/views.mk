@@ -20,13 +20,13 @@ TILE_VIEWS := $(TILE)/views
 $(TILE_VIEWS)/npu_tile.spef: $(TILE)/6_final.def flow/parasitics.tcl
 	$(call extract_views,$<,$(TILE)/views_parasitics.log)
 
-$(TILE_VIEWS)/npu_tile_func.sdc: $(TILE)/6_final.odb $(TILE_VIEWS)/npu_tile.spef flow/tile/handoff.tcl \
+$(TILE_VIEWS)/npu_tile_func_standard.sdc: $(TILE)/6_final.odb $(TILE_VIEWS)/npu_tile.spef flow/tile/handoff.tcl \
 		constraints/tile_func.sdc constraints/tile_shift.sdc
 	BUILD_DIR=$(TILE) FLAVOURS='$(TILE_FLAVOURS)' $(LAYOUT) -log $(TILE)/views_handoff.log flow/tile/handoff.tcl > /dev/null \
 		|| { tail -20 $(TILE)/views_handoff.log; exit 1; }
 	@grep -h "^views:" $(TILE)/views_handoff.log
 
-$(TILE_VIEWS)/npu_tile_shift.sdc: $(TILE_VIEWS)/npu_tile_func.sdc ;
+$(addprefix $(TILE_VIEWS)/npu_tile_,func_fast.sdc shift_standard.sdc shift_fast.sdc): $(TILE_VIEWS)/npu_tile_func_standard.sdc ;
 
 $(TILE_VIEWS)/npu_tile_%.spef: $(TILE_VIEWS)/npu_tile.spef
 	$(link_view)
@@ -40,7 +40,8 @@ $(TILE_VIEWS)/npu_tile.lef: $(TILE)/tile.lef $(TILE)/6_final.odb
 $(TILE_VIEWS)/npu_tile.v: $(TILE)/6_final.odb
 	@mkdir -p $(@D) && ln -sfr $(TILE)/6_final.v $@
 
-handoff-tile: views-tile $(addprefix $(TILE_VIEWS)/npu_tile,.gds .lef .v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
+VIEW_SDCS := _func_standard.sdc _shift_standard.sdc _func_fast.sdc _shift_fast.sdc
+handoff-tile: views-tile $(addprefix $(TILE_VIEWS)/npu_tile,.gds .lef .v $(VIEW_SDCS) $(VIEW_CORNERS:%=_%.spef))
 
 # Cluster sets, one for each revision
 # Each holds the tile's netlist, parasitics and timing views beside its own, since its netlist places the
@@ -56,7 +57,7 @@ $(1)/views/npu_cluster.lef: $(1)/views/npu_cluster.spef flow/cluster/handoff.tcl
 		|| { tail -20 $(1)/views_handoff.log; exit 1; }
 	@grep -h "^views:" $(1)/views_handoff.log
 
-$(1)/views/npu_cluster.v $(1)/views/npu_cluster_func.sdc $(1)/views/npu_cluster_shift.sdc: $(1)/views/npu_cluster.lef ;
+$(1)/views/npu_cluster.v $(addprefix $(1)/views/npu_cluster,$(VIEW_SDCS)): $(1)/views/npu_cluster.lef ;
 
 $(1)/views/npu_cluster_%.lib: $(1)/views/npu_cluster.lef flow/cluster/views.tcl $(wildcard tools/hooks/timing_views.tcl) $(TILE_VIEWS)/npu_tile_%.lib
 	CORNER=$$* BUILD_DIR=$(1) FUNC_SDC=$(2) FLAVOURS='$(CLUSTER_FLAVOURS)' TILE_LIBERTY=$(TILE_LIBERTY) \
@@ -73,7 +74,7 @@ $(1)/views/npu_cluster.gds: $(1)/6_final.gds
 $(1)/views/npu_tile%: $(TILE_VIEWS)/npu_tile%
 	$$(link_view)
 
-$(3): $(addprefix $(1)/views/npu_cluster,.gds .lef .v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef)) \
+$(3): $(addprefix $(1)/views/npu_cluster,.gds .lef .v $(VIEW_SDCS) $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef)) \
 	$(addprefix $(1)/views/npu_tile,.v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef))
 endef
 
@@ -85,11 +86,9 @@ endif
 
 views: handoff-tile views-cluster $(if $(wildcard eco/eco.mk),views-cluster_eco)
 
-# Read-back of every set against its layout and its sign-off figures
-# Each level's figures come from its whole sign-off run, which make signoff writes to build/signoff/NAME.
-VIEWS_SIGNOFF_TILE ?= $(BUILD)/signoff/tile/report.json
-VIEWS_SIGNOFF_CLUSTER ?= $(BUILD)/signoff/cluster/report.json
-VIEWS_SIGNOFF_CLUSTER_ECO ?= $(BUILD)/signoff/cluster_eco/report.json
+# Read-back of every set against its layout and its sign-off figures, at both grades
+# Each level's figures come from its whole sign-off run at the grade, which make signoff writes to
+# build/signoff/NAME.
 VIEWS_CHECKS := $(BUILD)/checks/views
 
 # The read-back times in OpenSTA, as sign-off does. The layout tool's timer gave the cluster's worst
@@ -100,12 +99,15 @@ views_check = $(PYTHON) check/views --timer '$(VIEWS_TIMER)' --flavours '$(sort 
 
 check-views:
 	@status=0; \
-	$(views_check) --top npu_tile --views $(TILE_VIEWS) --def $(TILE)/6_final.def --signoff $(VIEWS_SIGNOFF_TILE) \
-		--work $(VIEWS_CHECKS)/tile || status=1; \
-	$(views_check) --top npu_cluster --block npu_tile --views $(CLUSTER)/views --def $(CLUSTER)/6_final.def \
-		--signoff $(VIEWS_SIGNOFF_CLUSTER) --work $(VIEWS_CHECKS)/cluster || status=1; \
-	$(if $(wildcard eco/eco.mk),$(views_check) --top npu_cluster --block npu_tile --views $(ECO)/views --def $(ECO)/6_final.def \
-		--signoff $(VIEWS_SIGNOFF_CLUSTER_ECO) --work $(VIEWS_CHECKS)/cluster_eco || status=1;) \
+	for grade in standard fast; do \
+		suffix=$$( [ $$grade = fast ] && echo _fast ); \
+		$(views_check) --grade $$grade --top npu_tile --views $(TILE_VIEWS) --def $(TILE)/6_final.def \
+			--signoff $(BUILD)/signoff/tile$$suffix/report.json --work $(VIEWS_CHECKS)/tile_$$grade || status=1; \
+		$(views_check) --grade $$grade --top npu_cluster --block npu_tile --views $(CLUSTER)/views --def $(CLUSTER)/6_final.def \
+			--signoff $(BUILD)/signoff/cluster$$suffix/report.json --work $(VIEWS_CHECKS)/cluster_$$grade || status=1; \
+		$(if $(wildcard eco/eco.mk),$(views_check) --grade $$grade --top npu_cluster --block npu_tile --views $(ECO)/views --def $(ECO)/6_final.def \
+			--signoff $(BUILD)/signoff/cluster_eco$$suffix/report.json --work $(VIEWS_CHECKS)/cluster_eco_$$grade || status=1;) \
+	done; \
 	if [ $$status = 0 ]; then echo "check-views: PASS"; else echo "check-views: FAIL"; fi; \
 	exit $$status
 

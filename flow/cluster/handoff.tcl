@@ -24,10 +24,16 @@ read_spef $views/npu_cluster.spef
 # Constraints of each mode with the port budgets resolved
 # The budgets count from the register nearest the mean clock arrival, which the written files name, so
 # the constraints are read once the extracted wires are in place.
+# Each grade gets its own pair, and the Liberty views, which hold no period, serve both.
 set ::clock_tree_built 1
-read_sdc -mode func $::env(FUNC_SDC)
-read_sdc -mode shift constraints/cluster_shift.sdc
-foreach mode {func shift} {
-    write_sdc -mode $mode $views/npu_cluster_$mode.sdc
+foreach grade {standard fast} {
+    set ::env(GRADE) $grade
+    read_sdc -mode func_$grade $::env(FUNC_SDC)
+    read_sdc -mode shift_$grade constraints/cluster_shift.sdc
 }
-puts "views: wrote $views/npu_cluster_func.sdc and npu_cluster_shift.sdc"
+foreach grade {standard fast} {
+    foreach mode {func shift} {
+        write_sdc -mode ${mode}_$grade $views/npu_cluster_${mode}_$grade.sdc
+    }
+    puts "views: wrote $views/npu_cluster_func_$grade.sdc and npu_cluster_shift_$grade.sdc"
+}

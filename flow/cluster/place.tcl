@@ -224,11 +224,12 @@ foreach inst [$block getInsts] {
 # more hold slack than its netlist at SS. A buffer next to each pin keeps that wire a stub. The
 # buffers and the pins' nets are kept from repair, so that hold buffers go in behind them, and so that
 # out_ready keeps the single buffer that the later revision moves to the east edge with its pin. That
-# pin stands over the north-east tile, so its buffer lands in the free strip east of the tile.
+# pin stands over the north-east tile, so its buffer lands in the free strip east of the tile. The two
+# resets get a buffer too, since sign-off wants one between every port and its first register.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set port_buffers {}
 set port_nets {}
-foreach port [get_ports {in_valid in_last in_data[*] out_ready err_ready}] {
+foreach port [get_ports {in_valid in_last in_data[*] out_ready err_ready rst_core_n rst_safety_n}] {
     set name [get_full_name $port]
     set bterm [$block findBTerm $name]
     set plain [string map {[ _ ] {}} $name]
@@ -255,15 +256,24 @@ estimate_parasitics -placement
 repair_design
 
 # Repair setup with the stream ports at their later budgets
-# The later revision adds 106 ps of input and 89 ps of output delay with every flop frozen. Repairing
-# against 476 ps on in_ and 456 ps on out_ keeps 120 ps and 100 ps in hand at 356 ps, and the
-# constraints are read again afterwards.
+# The later revision tightens the budgets with every flop frozen, so the base is repaired against its own
+# budgets plus the ECO margins of the specification, and the constraints are read again afterwards.
+switch $::env(GRADE) {
+    standard {
+        set input_budget [expr {356 + 131}]
+        set output_budget [expr {356 + 100}]
+    }
+    fast {
+        set input_budget [expr {320 + 121}]
+        set output_budget [expr {320 + 92}]
+    }
+}
 set stream_inputs [get_ports {in_valid in_last in_data[*]}]
 set result_outputs [get_ports {out_valid out_data[*] out_keep[*] out_last[*] out_row}]
-set_input_delay -clock clk_core -max 476 $stream_inputs
-set_output_delay -clock clk_core -max 476 [get_ports in_ready]
-set_output_delay -clock clk_core -max 456 $result_outputs
-set_input_delay -clock clk_core -max 456 [get_ports out_ready]
+set_input_delay -clock clk_core -max $input_budget $stream_inputs
+set_output_delay -clock clk_core -max $input_budget [get_ports in_ready]
+set_output_delay -clock clk_core -max $output_budget $result_outputs
+set_input_delay -clock clk_core -max $output_budget [get_ports out_ready]
 repair_timing -setup
 read_sdc constraints/cluster_func.sdc
 

@@ -45,9 +45,12 @@ puts "clock: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 # Build the tree, with the tool's own options from its hook
 # Leaf clusters of up to 40 sinks over 80 um need fewer buffers above the gates than the default ones,
 # which took 1.2 mW of the tile's 1.4 mW of clock buffers.
+# The tree is built of LVT buffers and inverters alone, as the specification's cell flavours say.
 set tree_options {}
 run_hook clock_tree
+set_dont_use [get_lib_cells -quiet {*/BUF*_SL */INV*_SL}]
 clock_tree_synthesis {*}$tree_options -sink_clustering_size 40 -sink_clustering_max_diameter 80
+unset_dont_use [get_lib_cells -quiet {*/BUF*_SL */INV*_SL}]
 set ::clock_tree_built 1
 
 # Clock arrival at a pin in one scene, midway between early and late
@@ -227,8 +230,13 @@ reorder_scan_chains
 repair_timing -setup -setup_margin 10
 # The hold cells, which the platform bars with every other *xp* cell, each stand in for two or three
 # buffers, and the router reaches their pins.
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+# Endpoints that meet a margin of 4 ps keep their slack here, and the routing stage repairs to its own
+# margin on the routed wires. A margin of 10 ps at this stage took 530 hold cells for 333 endpoints, most
+# of which the routed wires then carried past the routing stage's margin anyway.
+set hold_options {}
+run_hook hold_repair
+repair_timing -hold -hold_margin 4 {*}$hold_options
 detailed_placement
 check_placement
 global_connect

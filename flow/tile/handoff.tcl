@@ -16,10 +16,16 @@ read_spef $views/npu_tile.spef
 # Constraints of each mode with the port budgets resolved
 # The budgets count from the register nearest the mean clock arrival, which the written files name, so
 # the constraints are read once the extracted wires are in place.
+# Each grade gets its own pair, and the Liberty views, which hold no period, serve both.
 set ::clock_tree_built 1
-read_sdc -mode func constraints/tile_func.sdc
-read_sdc -mode shift constraints/tile_shift.sdc
-foreach mode {func shift} {
-    write_sdc -mode $mode $views/npu_tile_$mode.sdc
+foreach grade {standard fast} {
+    set ::env(GRADE) $grade
+    read_sdc -mode func_$grade constraints/tile_func.sdc
+    read_sdc -mode shift_$grade constraints/tile_shift.sdc
 }
-puts "views: wrote $views/npu_tile_func.sdc and npu_tile_shift.sdc"
+foreach grade {standard fast} {
+    foreach mode {func shift} {
+        write_sdc -mode ${mode}_$grade $views/npu_tile_${mode}_$grade.sdc
+    }
+    puts "views: wrote $views/npu_tile_func_$grade.sdc and npu_tile_shift_$grade.sdc"
+}

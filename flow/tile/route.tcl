@@ -68,13 +68,31 @@ report_scenes global
 repair_timing -setup -setup_margin 10
 # The kit's hold cells, barred by the platform with every other *xp* cell, stand in for two or three
 # buffers each, here and in the repairs on the routed wires.
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 # Repair hold only where the margin is missed
-# Endpoints that meet it keep their slack, since extraction and the views have moved them by under 4 ps,
-# and sign-off models no crosstalk.
+# Endpoints that meet it keep their slack. The margin of 8 ps covers the up to 4 ps that extraction and
+# the views move an endpoint, and as much again that flat timing reads inside the tile.
 set hold_options {}
 run_hook hold_repair
-repair_timing -hold -hold_margin 4 {*}$hold_options
+repair_timing -hold -hold_margin 8 {*}$hold_options
+
+# Hold cells behind the inputs
+# Sign-off counts the inputs' minimum delay from the register nearest the mean clock arrival in its own
+# timer, which chose a register clocked about 7 ps earlier than this tool's choice. Every register that
+# an input reaches with under 16 ps of hold therefore gets one more hold cell.
+set input_ports [get_ports {link_valid link_data[*] link_last link_abort result_ready rst_n scan_in[*]}]
+set input_loads {}
+foreach scene {SS FF SS_shift FF_shift} {
+    foreach path [find_timing_paths -path_delay min -scene $scene -from $input_ports -slack_max 16 -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        lappend input_loads [get_full_name [get_property $path endpoint]]
+    }
+}
+set input_loads [lsort -unique $input_loads]
+foreach pin $input_loads {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name hold_input -net_name hold_input
+}
+puts "route: [llength $input_loads] input paths under 16 ps of hold took a hold cell"
 detailed_placement
 check_placement
 global_connect

@@ -31,6 +31,13 @@ read_sdc_strictly constraints/tile_func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# SLVT in logic alone
+# Registers, clock gates and hold cells keep LVT, so that clock-to-output and the scan shift's hold
+# stay as with LVT alone.
+if {"SLVT" in $flavours} {
+    set_dont_use [get_lib_cells {*/DFF*_SL */SDF*_SL */ICG*_SL */HB*_SL}]
+}
+
 # Routing layers
 # The tile keeps to M6, which holds its supply pins, so that the cluster owns M7 above it. The layers
 # need tracks, which the floorplan makes.

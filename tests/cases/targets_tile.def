@@ -1,14 +1,20 @@
-# Tile layout with its starting utilization, a pin and its flavours out of bounds
+# Tile layout with its starting utilization, a pin and its flavours out of bounds, beside fillers that do not count
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN npu_tile ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 154224 110160 ) ;
-COMPONENTS 3 ;
+COMPONENTS 9 ;
     - lanes.first INVx1_ASAP7_75t_SL + PLACED ( 20000 40000 ) N ;
     - lanes.second BUFx2_ASAP7_75t_SL + PLACED ( 21000 40000 ) N ;
     - lanes.third INVx1_ASAP7_75t_L + PLACED ( 22000 40000 ) N ;
+    - filler_0 FILLER_ASAP7_75t_L + PLACED ( 30000 40000 ) N ;
+    - filler_1 FILLER_ASAP7_75t_L + PLACED ( 31000 40000 ) N ;
+    - filler_2 FILLER_ASAP7_75t_L + PLACED ( 32000 40000 ) N ;
+    - filler_3 FILLER_ASAP7_75t_L + PLACED ( 33000 40000 ) N ;
+    - filler_4 FILLER_ASAP7_75t_L + PLACED ( 34000 40000 ) N ;
+    - filler_5 FILLER_ASAP7_75t_L + PLACED ( 35000 40000 ) N ;
 END COMPONENTS
 PINS 7 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
