@@ -299,9 +299,9 @@ cell on a path under +10 ps its SLVT twin, in rounds, with no other change.
      - 2,521 of 19,833 (12.7%)
 
 The swap alone closes the placed tile with about a third of the 35%
-allowance. The layout tool's own threshold move (``repair_timing -sequence
-vt_swap``, with and without ``-match_cell_footprint``) changed no cell on
-the same database, so the trial swaps by its own script.
+allowance. The threshold moves of the layout tool's own timing repair,
+asked for alone, changed no cell on the same database (tools/README.rst),
+so the trial swaps by its own script.
 
 What was not checked
 --------------------
