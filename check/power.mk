@@ -4,12 +4,13 @@
 
 POWER_SPLIT ?= $(BUILD)/power
 POWER_KIT ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-POWER_FLAVOURS ?= RVT LVT SLVT
+POWER_TILE_FLAVOURS ?= RVT LVT SLVT
+POWER_CLUSTER_FLAVOURS ?= RVT LVT
 POWER_MACROS ?= fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 POWER_TIMER ?= openroad -no_splash -no_init -threads $(THREADS) -exit
 
-# Cell Liberty of one corner, in sign-off's order: $(call power_cells,CORNER,FOLDER OF THE SEQ FILES)
-power_cells = $(foreach flavour,$(POWER_FLAVOURS),\
+# Cell Liberty of one corner, in sign-off's order: $(call power_cells,CORNER,FOLDER OF THE SEQ FILES,FLAVOURS)
+power_cells = $(foreach flavour,$(3),\
 	$(POWER_KIT)/lib/NLDM/asap7sc7p5t_AO_$(flavour)_$(1)_nldm_211120.lib.gz \
 	$(POWER_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
 	$(POWER_KIT)/lib/NLDM/asap7sc7p5t_OA_$(flavour)_$(1)_nldm_211120.lib.gz \
@@ -35,9 +36,9 @@ POWER_TILE_ACTIVITY ?= $(POWER_TILE_SIGNOFF)/activity/activity.tcl
 POWER_TILE_PORTS ?= $(POWER_TILE_SIGNOFF)/power/ports.sdc
 POWER_TILE_SDC_FUNC ?= constraints/tile_func.sdc
 POWER_TILE_SDC_SHIFT ?= constraints/tile_shift.sdc
-POWER_TILE_LIBERTY_TT ?= $(call power_cells,TT,$(POWER_KIT)/lib/NLDM) $(sort $(wildcard $(POWER_TILE_SIGNOFF)/power/macro*.lib))
-POWER_TILE_LIBERTY_SS ?= $(call power_cells,SS,$(POWER_TILE_SIGNOFF)/liberty$(POWER_KIT)/lib/NLDM) $(power_macro_libs)
-POWER_TILE_LIBERTY_FF ?= $(call power_cells,FF,$(POWER_TILE_SIGNOFF)/liberty$(POWER_KIT)/lib/NLDM) $(power_macro_libs)
+POWER_TILE_LIBERTY_TT ?= $(call power_cells,TT,$(POWER_KIT)/lib/NLDM,$(POWER_TILE_FLAVOURS)) $(sort $(wildcard $(POWER_TILE_SIGNOFF)/power/macro*.lib))
+POWER_TILE_LIBERTY_SS ?= $(call power_cells,SS,$(POWER_TILE_SIGNOFF)/liberty$(POWER_KIT)/lib/NLDM,$(POWER_TILE_FLAVOURS)) $(power_macro_libs)
+POWER_TILE_LIBERTY_FF ?= $(call power_cells,FF,$(POWER_TILE_SIGNOFF)/liberty$(POWER_KIT)/lib/NLDM,$(POWER_TILE_FLAVOURS)) $(power_macro_libs)
 POWER_TILE_REPORT ?= $(POWER_TILE_SIGNOFF)/report.json
 POWER_TILE_TABLES ?= --limits signoff/tile.limits.toml
 
@@ -55,10 +56,10 @@ POWER_CLUSTER_ACTIVITY ?= $(POWER_CLUSTER_SIGNOFF)/activity/activity.tcl
 POWER_CLUSTER_PORTS ?= $(POWER_CLUSTER_SIGNOFF)/power/ports.sdc
 POWER_CLUSTER_SDC_FUNC ?= constraints/cluster_func.sdc
 POWER_CLUSTER_SDC_SHIFT ?= constraints/cluster_shift.sdc
-POWER_CLUSTER_LIBERTY_TT ?= $(call power_cells,TT,$(POWER_KIT)/lib/NLDM) $(sort $(wildcard $(POWER_CLUSTER_SIGNOFF)/power/macro*.lib))
-POWER_CLUSTER_LIBERTY_SS ?= $(call power_cells,SS,$(POWER_CLUSTER_SIGNOFF)/liberty$(POWER_KIT)/lib/NLDM) \
+POWER_CLUSTER_LIBERTY_TT ?= $(call power_cells,TT,$(POWER_KIT)/lib/NLDM,$(POWER_CLUSTER_FLAVOURS)) $(sort $(wildcard $(POWER_CLUSTER_SIGNOFF)/power/macro*.lib))
+POWER_CLUSTER_LIBERTY_SS ?= $(call power_cells,SS,$(POWER_CLUSTER_SIGNOFF)/liberty$(POWER_KIT)/lib/NLDM,$(POWER_CLUSTER_FLAVOURS)) \
 	$(BUILD)/tile/views/npu_tile_SS.lib $(power_macro_libs)
-POWER_CLUSTER_LIBERTY_FF ?= $(call power_cells,FF,$(POWER_CLUSTER_SIGNOFF)/liberty$(POWER_KIT)/lib/NLDM) \
+POWER_CLUSTER_LIBERTY_FF ?= $(call power_cells,FF,$(POWER_CLUSTER_SIGNOFF)/liberty$(POWER_KIT)/lib/NLDM,$(POWER_CLUSTER_FLAVOURS)) \
 	$(BUILD)/tile/views/npu_tile_FF.lib $(power_macro_libs)
 POWER_CLUSTER_REPORT ?= $(POWER_CLUSTER_SIGNOFF)/report.json
 POWER_CLUSTER_TABLES ?= --block npu_tile=$(POWER_SPLIT)/tile/summary.json

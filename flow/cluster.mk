@@ -7,7 +7,7 @@ CLUSTER := $(BUILD)/cluster
 CLUSTER_FLAVOURS ?= LVT
 CLUSTER_RTL := $(call design_files,designs/cluster.json)
 CLUSTER_SDC := constraints/cluster_func.sdc
-CLUSTER_SETUP := flow/cluster/setup.tcl $(flow_library) $(CLUSTER_SDC)
+CLUSTER_SETUP := flow/cluster/setup.tcl flow/cluster/eco_budgets.tcl $(flow_library) $(CLUSTER_SDC)
 CLUSTER_FLOORPLAN := flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/power_grid.tcl flow/cluster/tracks.tcl
 
 # Tile views
@@ -58,7 +58,7 @@ place-cluster: $(CLUSTER)/3_place.odb
 # tile's layout into the cluster's.
 TILE_FAST_LIBERTY ?= $(BUILD)/tile/views/npu_tile_FF.lib
 TILE_GDS ?= $(BUILD)/tile/6_final.gds
-CLUSTER_LATE_SETUP := $(flow_library) $(CLUSTER_SDC) $(TILE_LIBERTY) $(TILE_FAST_LIBERTY)
+CLUSTER_LATE_SETUP := flow/cluster/eco_budgets.tcl $(flow_library) $(CLUSTER_SDC) $(TILE_LIBERTY) $(TILE_FAST_LIBERTY)
 cluster_late_layout = TILE_FAST_LIBERTY=$(TILE_FAST_LIBERTY) TILE_GDS=$(TILE_GDS) $(cluster_layout)
 
 # Cluster clock tree and its repair

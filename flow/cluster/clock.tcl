@@ -101,17 +101,15 @@ puts [format "clock: tree built, setup WNS %.1f ps, hold WNS %.1f ps at SS and %
     [worst_slack -max -scene SS] [worst_slack -min -scene SS] [worst_slack -min -scene FF]]
 
 # Repair setup with the stream ports at their later budgets
-# The later revision adds 106 ps of input and 89 ps of output delay with every flop and the tree frozen.
-# Repairing against 476 ps on in_ and 456 ps on out_ keeps 120 ps and 100 ps in hand, and the
-# constraints are read again afterwards.
+source flow/cluster/eco_budgets.tcl
 set_mode func
 set core_reference [at_mean_arrival clk_core]
 set stream_inputs [get_ports {in_valid in_last in_data[*]}]
 set result_outputs [get_ports {out_valid out_data[*] out_keep[*] out_last[*] out_row}]
-set_input_delay {*}$core_reference -max 476 $stream_inputs
-set_output_delay {*}$core_reference -max 476 [get_ports in_ready]
-set_output_delay {*}$core_reference -max 456 $result_outputs
-set_input_delay {*}$core_reference -max 456 [get_ports out_ready]
+set_input_delay {*}$core_reference -max $eco_input_budget $stream_inputs
+set_output_delay {*}$core_reference -max $eco_input_budget [get_ports in_ready]
+set_output_delay {*}$core_reference -max $eco_output_budget $result_outputs
+set_input_delay {*}$core_reference -max $eco_output_budget [get_ports out_ready]
 repair_design
 repair_timing -setup -setup_margin 20
 read_sdc -mode func constraints/cluster_func.sdc

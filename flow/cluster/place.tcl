@@ -256,24 +256,13 @@ estimate_parasitics -placement
 repair_design
 
 # Repair setup with the stream ports at their later budgets
-# The later revision tightens the budgets with every flop frozen, so the base is repaired against its own
-# budgets plus the ECO margins of the specification, and the constraints are read again afterwards.
-switch $::env(GRADE) {
-    standard {
-        set input_budget [expr {356 + 131}]
-        set output_budget [expr {356 + 100}]
-    }
-    fast {
-        set input_budget [expr {320 + 121}]
-        set output_budget [expr {320 + 92}]
-    }
-}
+source flow/cluster/eco_budgets.tcl
 set stream_inputs [get_ports {in_valid in_last in_data[*]}]
 set result_outputs [get_ports {out_valid out_data[*] out_keep[*] out_last[*] out_row}]
-set_input_delay -clock clk_core -max $input_budget $stream_inputs
-set_output_delay -clock clk_core -max $input_budget [get_ports in_ready]
-set_output_delay -clock clk_core -max $output_budget $result_outputs
-set_input_delay -clock clk_core -max $output_budget [get_ports out_ready]
+set_input_delay -clock clk_core -max $eco_input_budget $stream_inputs
+set_output_delay -clock clk_core -max $eco_input_budget [get_ports in_ready]
+set_output_delay -clock clk_core -max $eco_output_budget $result_outputs
+set_input_delay -clock clk_core -max $eco_output_budget [get_ports out_ready]
 repair_timing -setup
 read_sdc constraints/cluster_func.sdc
 

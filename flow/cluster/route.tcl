@@ -31,18 +31,17 @@ set_wire_rc -clock -layers {M6 M5}
 set_dont_use $dont_use_cells
 
 # Stream ports at their later budgets
-# The later revision adds 106 ps of input and 89 ps of output delay with every flop and the tree frozen.
-# Repairs run against 476 ps on in_ and 456 ps on out_, which keeps 120 ps and 100 ps in hand, and
-# the constraints are read again after each.
+source flow/cluster/eco_budgets.tcl
 proc tighten_stream_budgets {} {
+    global eco_input_budget eco_output_budget
     set_mode func
     set core_reference [at_mean_arrival clk_core]
     set stream_inputs [get_ports {in_valid in_last in_data[*]}]
     set result_outputs [get_ports {out_valid out_data[*] out_keep[*] out_last[*] out_row}]
-    set_input_delay {*}$core_reference -max 476 $stream_inputs
-    set_output_delay {*}$core_reference -max 476 [get_ports in_ready]
-    set_output_delay {*}$core_reference -max 456 $result_outputs
-    set_input_delay {*}$core_reference -max 456 [get_ports out_ready]
+    set_input_delay {*}$core_reference -max $eco_input_budget $stream_inputs
+    set_output_delay {*}$core_reference -max $eco_input_budget [get_ports in_ready]
+    set_output_delay {*}$core_reference -max $eco_output_budget $result_outputs
+    set_input_delay {*}$core_reference -max $eco_output_budget [get_ports out_ready]
 }
 
 # Route to M7 on every free track
