@@ -1,43 +1,85 @@
 name,figure,value
 cluster,bench_effective_gmacs,144.01
-cluster,cell_area_um2,3829.06
+cluster,cell_area_um2,3837.11
 cluster,core_area_um2,168316
 cluster,die_area_um2,176523
 cluster,excepted_endpoints,632
 cluster,exceptions,16
-cluster,hold_slack_ns,0.003498
+cluster,hold_slack_ns,0.004506
 cluster,max_delays_ns,0.8888
 cluster,period_ns,0.8888
-cluster,power_mw,567.825
-cluster,setup_slack_ns,0.136023
+cluster,power_mw,569.711
+cluster,setup_slack_ns,0.145195
 cluster,synth_cells,14354
 cluster,timed_endpoints,24796
-cluster,wire_length_um,405450
+cluster,wire_length_um,402528
 cluster_eco,bench_effective_gmacs,144.01
-cluster_eco,cell_area_um2,3690.74
+cluster_eco,cell_area_um2,3710.38
 cluster_eco,core_area_um2,168316
 cluster_eco,die_area_um2,176523
 cluster_eco,excepted_endpoints,632
 cluster_eco,exceptions,16
-cluster_eco,hold_slack_ns,0.003498
+cluster_eco,hold_slack_ns,0.004506
 cluster_eco,max_delays_ns,0.8888
 cluster_eco,period_ns,0.8888
-cluster_eco,power_mw,567.573
-cluster_eco,setup_slack_ns,0.070467
+cluster_eco,power_mw,569.47
+cluster_eco,setup_slack_ns,0.060447
 cluster_eco,synth_cells,14354
 cluster_eco,timed_endpoints,24796
-cluster_eco,wire_length_um,362514
+cluster_eco,wire_length_um,360169
+cluster_eco_fast,bench_effective_gmacs,160
+cluster_eco_fast,cell_area_um2,3710.38
+cluster_eco_fast,core_area_um2,168316
+cluster_eco_fast,die_area_um2,176523
+cluster_eco_fast,excepted_endpoints,632
+cluster_eco_fast,exceptions,16
+cluster_eco_fast,hold_slack_ns,0.004506
+cluster_eco_fast,max_delays_ns,0.8
+cluster_eco_fast,period_ns,0.8
+cluster_eco_fast,power_mw,610.05
+cluster_eco_fast,setup_slack_ns,0.015647
+cluster_eco_fast,synth_cells,14354
+cluster_eco_fast,timed_endpoints,24796
+cluster_eco_fast,wire_length_um,360169
+cluster_fast,bench_effective_gmacs,160
+cluster_fast,cell_area_um2,3837.11
+cluster_fast,core_area_um2,168316
+cluster_fast,die_area_um2,176523
+cluster_fast,excepted_endpoints,632
+cluster_fast,exceptions,16
+cluster_fast,hold_slack_ns,0.004506
+cluster_fast,max_delays_ns,0.8
+cluster_fast,period_ns,0.8
+cluster_fast,power_mw,610.318
+cluster_fast,setup_slack_ns,0.086907
+cluster_fast,synth_cells,14354
+cluster_fast,timed_endpoints,24796
+cluster_fast,wire_length_um,402528
 tile,bench_effective_gmacs,18.002
 tile,bench_release_cycles,9
-tile,cell_area_um2,3202.83
+tile,cell_area_um2,3205.05
 tile,core_area_um2,15865.8
 tile,die_area_um2,16989.3
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.007633
+tile,hold_slack_ns,0.005099
 tile,period_ns,0.8888
-tile,power_mw,70.1334
-tile,setup_slack_ns,0.065297
+tile,power_mw,70.3467
+tile,setup_slack_ns,0.12665
 tile,synth_cells,18685
 tile,timed_endpoints,17050
-tile,wire_length_um,143969
+tile,wire_length_um,140839
+tile_fast,bench_effective_gmacs,20
+tile_fast,bench_release_cycles,9
+tile_fast,cell_area_um2,3205.05
+tile_fast,core_area_um2,15865.8
+tile_fast,die_area_um2,16989.3
+tile_fast,excepted_endpoints,0
+tile_fast,exceptions,2
+tile_fast,hold_slack_ns,0.005099
+tile_fast,period_ns,0.8
+tile_fast,power_mw,75.3273
+tile_fast,setup_slack_ns,0.03785
+tile_fast,synth_cells,18685
+tile_fast,timed_endpoints,17050
+tile_fast,wire_length_um,140839

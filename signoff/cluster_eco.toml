@@ -32,6 +32,8 @@ name = "npu_tile"
 lef = "build/tile/tile.lef"
 gds = "build/tile/6_final.gds"
 lib = { slow = "build/tile/views/npu_tile_SS.lib", typical = "build/tile/views/npu_tile_TT.lib", fast = "build/tile/views/npu_tile_FF.lib" }
+# The tile's sign-off run at the same grade, which gives each copy's power and the levels check
+report = "build/signoff/tile/report.json"
 
 # SRAMs inside the tile
 [[macro]]

@@ -32,6 +32,8 @@ name = "npu_tile"
 lef = "build/tile/tile.lef"
 gds = "build/tile/6_final.gds"
 lib = { slow = "build/tile/views/npu_tile_SS.lib", typical = "build/tile/views/npu_tile_TT.lib", fast = "build/tile/views/npu_tile_FF.lib" }
+# The tile's sign-off run at the same grade, which gives each copy's power and the levels check
+report = "build/signoff/tile_fast/report.json"
 
 # SRAMs inside the tile
 [[macro]]
@@ -95,3 +97,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's two chains are stitched after global placement, and the RTL ties their outputs low"
+
+# Power of revision C at the fast grade
+# The measured total of revision C's ECO revision on the workload at 800 ps, at TT (runs, Speed 2).
+[[goal]]
+figure = "power_mw"
+max = 610.051

@@ -24,6 +24,8 @@ name = "npu_tile"
 lef = "build/tile/tile.lef"
 gds = "build/tile/6_final.gds"
 lib = { slow = "build/tile/views/npu_tile_SS.lib", typical = "build/tile/views/npu_tile_TT.lib", fast = "build/tile/views/npu_tile_FF.lib" }
+# The tile's sign-off run at the same grade, which gives each copy's power and the levels check
+report = "build/signoff/tile_fast/report.json"
 
 # SRAMs inside the tile
 [[macro]]
@@ -87,3 +89,10 @@ files = ["model/npu_tile_model_pkg.sv", "model/npu_cluster_model_pkg.sv", "tb/cl
          "tb/common/error_request_checker.sv", "tb/cluster/error_crossing_binds.sv", "tb/cluster/npu_cluster_tb.sv"]
 plusargs = ["+test=random", "+test=selftest", "+test=layers", "+test=reset_core", "+test=reset_safety"]
 timescale = "1ns/1ps"
+
+# Power of revision C at the fast grade
+# Eight tiles at their fast-grade runs' power plus the top's own, the measured total of revision C on
+# the workload at 800 ps, at TT (runs, Speed 2).
+[[goal]]
+figure = "power_mw"
+max = 610.319

@@ -82,3 +82,9 @@ files = ["model/npu_tile_model_pkg.sv", "tb/common/sram_port_checker.sv", "tb/co
          "tb/tile/npu_tile_tb.sv"]
 plusargs = ["+test=workload", "+test=random", "+test=bounds", "+test=selftest", "+test=layers", "+test=extremes",
             "+test=malformed", "+test=counters", "+test=reset"]
+
+# Power of revision C at the fast grade
+# The measured total of revision C's tile on the workload at 800 ps, at TT (runs, Speed 2).
+[[goal]]
+figure = "power_mw"
+max = 75.328
