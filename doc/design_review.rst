@@ -10,8 +10,10 @@ RR-4 is a fault of release 1.2, and rows RV-1 to RV-8 come from a review of
 its planned metal fix by a reader who had only the specification, the
 interface and the plan. Rows RB-1 to RB-8 and the open case RB-O1 come from
 a review of revision B's power and area plan by a reader who had only the
-specification with that plan and the interface. These are listed in their
-own tables below. Each fix is part of
+specification with that plan and the interface, and rows RC-1 to RC-8 from
+a review of revision C's speed plan by a reader who had only the
+requirements, the specification with that plan and the interface. These are
+listed in their own tables below. Each fix is part of
 "Isfahan-NPU specification" and "Isfahan-NPU interface", and each row names
 the bench run or flow record that covers it. No requirement was eased.
 
@@ -544,3 +546,102 @@ the plan and the interface, after the trial layouts and before the release.
        asserts that no write meets a read on either weight SRAM.
      - Tile bench with the SRAM port checker bound (sign-off bench, extra
        run)
+
+Revision C review
+-----------------
+
+Revision C's plan (specification, section Speed plan of revision C, with
+the grades in its sections Timing budgets, ECO margins and Cell flavours)
+was read case by case by a reviewer who had only the requirements, the
+specification and the interface, after the trial layouts and before the
+sign-off of the final ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-1
+     - The weight SRAM's read data pass the multiply with no register
+       after the macro, so an access longer than the derated view comes
+       off the product sums' slack one for one. At the +10 ps target the
+       derated access may grow by only 10 ps, and the plan neither gave
+       that margin nor marked the read path's figures as estimates.
+     - High
+     - The timing budgets give the read path its own row: how the derates
+       apply, and that the SRAM-launched paths' worst slack at each grade
+       is the margin of the access. Speed 2 gives that slack and the
+       clock lead at both grades, marked as estimates.
+     - Sign-off slack of ``tile`` and ``tile_fast``; ``make
+       timing-units`` (Speed 2)
+   * - RC-2
+     - The plan turned down a larger weight SRAM clock lead because of the
+       SRAM inputs' hold, which a larger lead only increases.
+     - Low
+     - The plan names what bounds the lead: the read data's hold at the
+       product sums and the taps that the tree offers near the macro.
+     - Reading of the specification
+   * - RC-3
+     - A cell on both a late path and a short one (the accumulator's bit 0
+       adder) made SLVT after the hold repair would shorten the short path
+       with nothing checking it before sign-off.
+     - Medium
+     - Every change of flavour comes before its stage's hold repair, and
+       none after the routing stage's repair. The pass of the flow's own
+       that could have swapped cells later was dropped.
+     - Sign-off hold at FF of ``tile`` and ``tile_fast``; flat timing at
+       both grades (own check)
+   * - RC-4
+     - The ``out_`` ECO margins rest on a saving of the ECO's new wires
+       against the climb that the specification did not state, and which
+       must be at least 14 ps for +25 ps in the ECO revision.
+     - Medium
+     - The ECO margins section states the saving and its figures on
+       revision B (156 ps on ``out_data``, 22 ps on ``out_ready``), and
+       that the fast grade's rows bind on one layout.
+     - ``make eco-ports`` at both grades; sign-off of ``cluster_eco`` and
+       ``cluster_eco_fast``
+   * - RC-5
+     - The plan judged the top against +10 ps alone, and did not say at
+       which budgets the ECO revision's +25.7 ps of Speed 1 stood or to
+       which grade the ECO script repairs.
+     - Medium
+     - The plan gives the top's ports against the fast grade's ECO
+       margins, the budgets of Speed 1's figure (416 and 401 ps), and
+       that the placement and the ECO script repair at the fast grade.
+     - ``make eco-ports``; sign-off of ``cluster_fast`` and
+       ``cluster_eco_fast``
+   * - RC-6
+     - A core reset drops a request whose record the reporter has already
+       captured, while ``err_ready`` holds it on ``err_``. After the
+       reset the core raises the next request, and the acknowledge of the
+       old record's transfer would retire the new one unseen.
+     - Medium
+     - No change of design: the reporter marks a record withdrawn when its
+       request falls during the presentation, and its transfer then raises
+       no acknowledge, so the next record follows. The specification and
+       the interface now state it.
+     - Cluster bench run reset_core (a core reset in every cycle of the
+       handshake, every fourth with ``err_ready`` low, and a reset while a
+       record waits for ``err_ready`` followed by a new error), at both
+       grades
+   * - RC-7
+     - The interface gave the core clock, the throughput and the crossing
+       time in cycles at 888.8 ps alone.
+     - Low
+     - The interface gives both grades, and the crossing time in ns and in
+       cycles of each grade.
+     - Reading of the interface; bench throughput at both grades
+   * - RC-8
+     - The fast grade's IR drop was not estimated, and the grid section's
+       72.5 mW for a tile disagreed with Power 1's 72.076 mW.
+     - Low
+     - The grid section gives the fast grade's current and drop, says that
+       each grade's sign-off measures its own workload's drop, and calls
+       72.5 mW the value that the grid is sized for.
+     - Sign-off ir of every configuration
+

@@ -11,10 +11,12 @@ what you need to place, connect and time it.
 
 The base revision has the result pins on the north edge. The ECO revision
 (``cluster_eco``) moves them to the east edge and tightens the stream
-budgets, and is the one to use with the revised SoC floorplan. Both have
-the error enable fix in revision B (release 1.4). In revision A (release
-1.3) each of the two also ships as a metal revision that has the fix (see
-`Revisions`_).
+budgets, and is the one to use with the revised SoC floorplan. Revision C
+(release 1.5) is the current one. Each of its two configurations is one
+layout signed off at two grades: the standard grade with ``clk_core`` at
+888.8 ps (1.125 GHz) and the fast grade at 800 ps (1.25 GHz). Revisions B
+(release 1.4) and A (release 1.3) are signed off at the standard grade
+only (see `Revisions`_).
 
 Views
 -----
@@ -53,13 +55,16 @@ parasitics, since the cluster's netlist places the tile eight times.
        rules, so that one file serves every corner
      - ``npu_cluster_SS.spef``, ``_TT``, ``_FF``
    * - SDC
-     - The constraints of each mode, with the reference registers of the
-       port budgets written out
-     - ``npu_cluster_func.sdc``, ``npu_cluster_shift.sdc``
+     - The constraints of each mode at each grade, with the reference
+       registers of the port budgets written out
+     - ``npu_cluster_func_standard.sdc``, ``npu_cluster_shift_standard.sdc``,
+       ``npu_cluster_func_fast.sdc``, ``npu_cluster_shift_fast.sdc``
 
-``make check-views`` reads each set back. The netlist, the cells' Liberty,
-the SPEF and the ``func`` SDC must give sign-off's worst setup slack at SS
-and worst hold slack at FF within 5 ps, in OpenSTA. The Liberty view of
+The Liberty views hold no period, so each corner's view serves both grades,
+and you take the grade from its SDCs. ``make check-views`` reads each set
+back at both grades. The netlist, the cells' Liberty, the SPEF and the
+grade's ``func`` SDC must give the worst setup slack at SS and the worst
+hold slack at FF of that grade's sign-off run within 5 ps, in OpenSTA. The Liberty view of
 each corner must give the netlist's slack at every port within 5 ps, with
 nominal delays and the budgets counted from the clock port, the two reset
 ports left out because a view cannot carry their bound. The LEF's outline
@@ -106,7 +111,8 @@ Clocks
      - ``shift``
      - Pin
    * - ``clk_core``
-     - 888.8 ps (1.125 GHz)
+     - 888.8 ps (1.125 GHz) at the standard grade, 800 ps (1.25 GHz) at
+       the fast grade
      - 10 ns (100 MHz)
      - North edge
    * - ``clk_safety``
@@ -124,38 +130,39 @@ spreads east and west from there. The table gives the mean insertion delay
 from each clock pin to the registers, and the port skew, which is the
 farthest that a register on a stream or error port lies from that mean
 arrival. The port budgets count from the mean arrival. The tiles' clock
-pins are reached earlier by their own trees' insertion delay (217.8 ps at
-SS in revision B, 193.7 ps in revision A), so the tile registers line up
-with the spine's. The worst clock slew at a register is 34.5 ps at TT. The
-figures are those of revision B's base in cluster sign-off 9, whose worst
-port skew over the three corners is 13.3 ps, and its ECO revision keeps the
-same tree (442.5 ps at SS). The Liberty views carry the insertion delay in
-their arcs, so read revision B's views, not revision A's.
+pins are reached earlier by their own trees' insertion delay (178.5 ps at
+SS in revision C, 217.8 ps in revision B), so the tile registers line up
+with the spine's. The worst clock slew at a register is 25.3 ps at TT. The
+figures are those of revision C's base in its final sign-off runs (runs,
+Speed 2), whose worst port skew over the three corners is 16.0 ps, and its
+ECO revision keeps the same tree. The tree is the same at both grades. The
+Liberty views carry the insertion delay in their arcs, so read revision C's
+views, not revision B's.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 22 22 22 22
 
    * - Corner (mean insertion delay)
+     - ``clk_core``, revision C
+     - ``clk_safety``, revision C
      - ``clk_core``, revision B
      - ``clk_safety``, revision B
-     - ``clk_core``, revision A
-     - ``clk_safety``, revision A
    * - SS
+     - 421.5 ps
+     - 134.5 ps
      - 442.8 ps
      - 113.1 ps
-     - 416.6 ps
-     - 135.3 ps
    * - TT
+     - 321.8 ps
+     - 100.9 ps
      - 335.8 ps
      - 83.9 ps
-     - 311.5 ps
-     - 101.5 ps
    * - FF
+     - 264.6 ps
+     - 81.9 ps
      - 274.5 ps
      - 67.2 ps
-     - 252.0 ps
-     - 82.3 ps
 
 Resets
 ------
@@ -203,19 +210,20 @@ clock arrival at the cluster's port registers, and assume a
      - ECO revision
    * - ``in_``
      - ``clk_core``
-     - 356 ps
-     - 462 ps
+     - 356 ps (standard grade), 320 ps (fast grade)
+     - 462 ps, 416 ps
    * - ``out_``
      - ``clk_core``
-     - 356 ps
-     - 445 ps
+     - 356 ps, 320 ps
+     - 445 ps, 401 ps
    * - ``err_``
      - ``clk_safety``
      - 2.5 ns
      - 2.5 ns
 
 The cluster meets them at SS, 0.63 V, 100 C with 5% OCV, and meets hold
-also at FF. Every data input, ``out_ready`` and ``err_ready`` included,
+also at FF, each grade at its own budgets. Every data input, ``out_ready``
+and ``err_ready`` included, and both reset inputs,
 meets a ``BUFx4_ASAP7_75t_L`` next to its pin (1.9 um away on the median,
 21.4 um at most on the west edge, 34.3 um for ``out_ready`` of the base
 revision, whose pin lies over the north-east tile), so the pin capacitance
@@ -332,9 +340,12 @@ egress skid buffer's clock gate (cluster sign-off 9), against +102.5 ps and
 Revisions
 ---------
 
-You order a configuration of a revision. Revision B (release 1.4) has two,
-``cluster`` and ``cluster_eco``, with the error enable fix in their RTL.
-Revision A (release 1.3) has four, two of them with the fix in metal. Every
+You order a configuration of a revision, and for revision C also a grade.
+Revision C (release 1.5) has two configurations, ``cluster`` and
+``cluster_eco``, each signed off at the standard and at the fast grade on
+one layout. Revision B (release 1.4) has the same two at the standard grade,
+with the error enable fix in their RTL. Revision A (release 1.3) has four,
+two of them with the fix in metal. Every
 configuration of a revision shares its tile layouts, outline, clocks, resets
 and scan chains, and the configurations differ in the result pins and
 budgets and in the error enable.
@@ -348,6 +359,16 @@ budgets and in the error enable.
      - Made from
      - Result pins and budgets
      - Error enable
+   * - C
+     - ``cluster``
+     - RTL of release 1.4, laid out for the fast grade
+     - North edge, 356 ps (standard) or 320 ps (fast)
+     - No ``CONFIG`` packet can silence reporting
+   * - C
+     - ``cluster_eco``
+     - Routed ``cluster`` of revision C
+     - East edge, 462 and 445 ps (standard) or 416 and 401 ps (fast)
+     - No ``CONFIG`` packet can silence reporting
    * - B
      - ``cluster``
      - RTL of release 1.4
@@ -379,8 +400,10 @@ budgets and in the error enable.
      - As ``cluster_eco``
      - No ``CONFIG`` packet can silence reporting
 
-Choose the edge and budgets from your floorplan, and then order that
-configuration of revision B. If you order revision A, take the metal
+Choose the edge and budgets from your floorplan and the grade from your
+clock, and then order that configuration of revision C. A part of the fast
+grade also meets the standard grade's limits, since both are signed off on
+the same layout. If you order revision A, take the metal
 configuration of the pair, unless you need the behaviour of release 1.2. No
 port or register tells the revisions or configurations apart, so the part
 number must. "Isfahan-NPU interface" (section Error enable) gives the rule
@@ -436,9 +459,29 @@ around the decoder, the nearest free ``NOR2x1`` or ``OAI22x1`` lies up to
 76 um away and the nearest ``AOI22x1`` up to 40 um, against 27.75 um in the
 base. A later fix there needs longer wires or a free cell of another kind.
 
-Revision B needs no spare for the fix, so every spare of its two
+Revisions B and C need no spare for the fix, so every spare of their two
 configurations is free. The figures in the other sections of these notes are
-revision B's unless they name revision A.
+revision C's unless they name another revision.
+
+When you move from revision B to revision C, the RTL, the outline, the pins
+and their order, the standard grade's budgets, the floorplan, the scan
+chains and the spare plan stay as they were, and the following change:
+
+* The grades. Each configuration is signed off at 1.125 GHz and at
+  1.25 GHz, with the budgets of the section Port budgets, and the views
+  carry each grade's SDCs (``npu_cluster_func_standard.sdc``,
+  ``npu_cluster_func_fast.sdc`` and the shift mode's pair). The Liberty
+  views serve both grades.
+* The timing views. The tiles' trees are 39 ps shorter at SS, and the
+  cluster's mean insertion delay of ``clk_core`` is 421.5 ps at SS against
+  442.8 ps. Read the new views before you time the SoC again.
+* The cells. The tile uses SLVT for 11.6% of its cells, all of them logic
+  on its late paths; the top is LVT.
+* The power. The cluster draws 569.7 mW at the standard grade and 610.3 mW
+  at the fast grade on the workload at TT, against revision B's 567.8 mW,
+  so the current map of your grid analysis changes.
+* The ECO revision's changes, 1,330 cells against 1,294, listed in
+  ``signoff/cluster_eco_frozen.toml``.
 
 When you move from revision A to revision B, the outline, the pins and their
 order, the budgets and the floorplan stay as they were, and the following
@@ -545,9 +588,12 @@ The static IR-drop limit of 2% per rail is counted from the cluster's
 supply pins, 1.0% in the cluster grid and 1.0% inside a tile, so your grid
 above those pins must stay within the SoC's own share on top of these. Each
 of the 64 SRAM macros is assumed to draw 3 mW on top of its Liberty power.
-Revision B's cluster draws 567.8 mW on its workload at TT, 561.1 mW of it in
-the eight tiles (70.1 mW each), and its grid drops 0.304% (cluster sign-off
-9). Revision A's drew 583.5 mW, 72.1 mW a tile, and dropped 0.296%. The drop and
+Revision C's cluster draws 569.7 mW on its workload at TT at the standard
+grade, 562.8 mW of it in the eight tiles (70.3 mW each), and its grid drops
+0.289%. At the fast grade it draws 610.3 mW, 75.3 mW a tile, and drops
+0.310%, and a tile drops 0.975% inside against 0.909% (runs, Speed 2).
+Revision B's drew 567.8 mW and revision A's 583.5 mW, at the standard
+grade. The drop and
 the power of the whole cluster are measured by the power and drop checks of
 sign-off, with the activity of the cluster's workload run, and are recorded
 in runs/.

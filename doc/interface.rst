@@ -31,7 +31,8 @@ Cluster ports
    * - ``clk_core``
      - in
      -
-     - Core clock, 888.8 ps (1.125 GHz). 10 ns in shift mode.
+     - Core clock, 888.8 ps (1.125 GHz) at the standard grade and 800 ps
+       (1.25 GHz) at the fast grade. 10 ns in shift mode.
    * - ``clk_safety``
      - in
      -
@@ -365,8 +366,15 @@ uncounted. The safety side presents one record at a time on ``err_``.
    * - ``144:81``
      - Sequence number of tile ``t``'s latest discard in bits ``81+8t+7`` to ``81+8t``, 0 for a tile without a flag.
 
-A record takes about 25 core cycles to cross. The counts in successive
-records add up to the number of events, until one saturates.
+A record takes about 22 ns to cross with ``err_ready`` high, most of it in
+the two synchronizations into ``clk_safety``: about 25 core cycles at the
+standard grade and 28 at the fast grade. The counts in successive records
+add up to the number of events, until one saturates.
+
+A core reset drops a pending request. If the safety side has already taken
+that record, it still presents it, but its transfer is not acknowledged, so
+the record that the core raises after the reset is taken next and none is
+lost.
 
 Error enable
 ------------
@@ -561,7 +569,8 @@ Timing at the tile ports
 A tile starts a pixel every K/2 cycles with no idle cycle between pixels,
 layer tiles or result buffers, as long as activations are loaded in time and
 a result buffer is free, so a tile delivers 16 checked MACs per cycle (18.0
-GMAC/s) and the cluster 128 (144.0 GMAC/s).
+GMAC/s at the standard grade and 20.0 at the fast grade) and the cluster 128
+(144.0 and 160.0 GMAC/s).
 
 The release latency is counted from the cycle of a layer tile's last pass 2
 accumulation to the first cycle in which ``result_valid`` is high with that

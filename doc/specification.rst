@@ -34,7 +34,8 @@ Names
      - ``tile`` (RTL top ``npu_tile``), ``cluster`` (RTL top
        ``npu_cluster``), and ``cluster_eco`` for the ECO revision
    * - Clocks
-     - ``clk_core`` (888.8 ps), ``clk_safety`` (5.0 ns)
+     - ``clk_core`` (888.8 ps, or 800 ps at the fast grade), ``clk_safety``
+       (5.0 ns)
    * - Modes
      - ``func``, ``shift``
    * - Resets
@@ -55,7 +56,8 @@ Names
      - ``FIGURE effective_gmacs``, ``FIGURE release_cycles``
 
 The period of 888.8 ps is 1/1.125 GHz rounded down, which keeps the clock
-at or above the target frequency.
+at or above the target frequency. The fast grade's 800 ps is 1/1.25 GHz
+exactly.
 
 Tile
 ----
@@ -515,7 +517,10 @@ asserts:
   reset withdraws it.
 * The acknowledge rises only after an ``err_`` transfer of a requested
   record, and stays high until the reporter's synchronized request is low.
-  It has no reset, so a safety reset never drops it early.
+  It has no reset, so a safety reset never drops it early. A request that
+  falls while its record is presented (a core reset) marks the record
+  withdrawn, and its transfer then raises no acknowledge, so the reporter
+  takes the next request's record after it.
 * The core raises the next request only after it sees the acknowledge low.
 * The record register does not change from the request's rise until the
   acknowledge is seen, nor while the reporter can still capture it.
@@ -523,9 +528,9 @@ asserts:
 An acknowledge that fell during a safety reset would let the core launch the
 next record while the reporter still sees the old request, and the reporter
 could then capture a record that is changing. With ``err_ready``
-high a crossing takes about 25 core cycles, most of them in the two
-synchronizations into ``clk_safety`` (2 x 2 x 5 ns = 20 ns, 22.5 core
-cycles). Eight tiles can fail in one cycle, and one tile can fail every four
+high a crossing takes about 22 ns, most of it in the two synchronizations
+into ``clk_safety`` (2 x 2 x 5 ns = 20 ns), which is about 25 core cycles at
+the standard grade and 28 at the fast grade. Eight tiles can fail in one cycle, and one tile can fail every four
 cycles. The counts, not the number of records, carry the events.
 
 Reset and clock
@@ -545,7 +550,7 @@ Throughput
 A tile makes 16 checked MACs per cycle (8 lanes of two MACs, counted once
 for the two passes), and the cluster 128. At 888.8 ps this is
 16 / 0.8888 ns = 18.00 GMAC/s per tile and 128 / 0.8888 ns = 144.01 GMAC/s
-per cluster. With no headroom left, the MAC pipeline switches pixels,
+per cluster, and at the fast grade's 800 ps 20.0 and 160.0 GMAC/s. With no headroom left, the MAC pipeline switches pixels,
 layer tiles and buffers with no idle cycle, and ``effective_gmacs`` is
 measured in steady state within one layer.
 
@@ -599,7 +604,7 @@ Clocks, resets and test
      - ``shift``
      - Domain
    * - ``clk_core``
-     - 888.8 ps (1.125 GHz)
+     - 888.8 ps (1.125 GHz), 800 ps (1.25 GHz) at the fast grade
      - 10 ns (100 MHz)
      - The tiles and the top except the error reporter
    * - ``clk_safety``
@@ -616,10 +621,11 @@ down the channel between tile columns 1 and 2 to the middle of the spine.
 From there its trunk runs east and west, so that no branch spans more than
 half the spine's 650 um. The tree balances each tile's clock pin against the
 insertion delay of the tile's own tree, which the tile's timing view gives
-(193.9 ps at SS), so that the tile's registers line up with the spine's. A
-trunk from the west edge took 22 levels and 533.6 ps of mean latency at SS,
+(178.5 ps at SS in revision C), so that the tile's registers line up with
+the spine's. A trunk from the west edge took 22 levels and 533.6 ps of mean
+latency at SS,
 and the 5% derates on it cost the ``in_`` paths about 55 ps. From the
-middle it takes 16 levels and about 430 ps.
+middle it takes 16 levels and about 420 ps.
 
 Resets
 ~~~~~~
@@ -999,9 +1005,11 @@ macros of a tile. The drop is measured on the routed layout of each level
 with the activity of the workload.
 
 The cluster grid is sized for the tiles' current, since the top's own cells
-draw less than 10 mW. A tile of revision A draws 72.5 mW on the workload at
-TT (its SRAMs 61.5 mW of it, their Liberty's power on the workload plus the
-3 mW that sign-off adds for each), 104 mA on each rail at 0.7 V, and its abstract offers each rail as 20 horizontal M6
+draw less than 10 mW. The grid is sized for a tile of 72.5 mW on the workload
+at TT, above the 72.076 mW that the record Power 1 measured for revision A
+(its SRAMs 61.5 mW of it, their Liberty's power on the workload plus the
+3 mW that sign-off adds for each), which is 104 mA on each rail at 0.7 V. A
+tile's abstract offers each rail as 20 horizontal M6
 pins of 0.288 um at a pitch of 5.4 um. The cluster's sign-off takes a
 hardened tile's current at its centre, so each of these pins carries 5.2 mA
 into the cluster grid at the tile's centre line. Every M7 strap of the
@@ -1040,6 +1048,13 @@ seen from the centre as a ladder of 2.7 ohm crossings every 0.192 um of M6
 each side, about 0.41 ohm, so a pin drops 2.1 mV, 0.30% of the supply, which
 leaves 0.7% of the cluster's share for the top's cells and the spine.
 
+At the fast grade the tile's dynamic power rises with the clock by 888.8 /
+800 = 1.11, while the 24 mW added for the SRAMs stays. A tile at revision
+B's goal of 70.495 mW then draws about 24 + 46.5 x 1.11 = 75.7 mW, 108 mA on
+each rail and 5.4 mA per pin, which drops 2.2 mV (0.32%) at the band. Each
+grade's sign-off measures the drop with the activity of its own workload
+run, so the fast configurations check the fast grade's current.
+
 The bands are a grid of their own without rails, so that they place no via
 stacks in the spine under the tiles' signal pins, and they connect only to
 the tiles' M6 pins. They keep every third track free like the rest of the
@@ -1055,6 +1070,39 @@ The targets of the requirements (Requirements, in priority order) hold at
 SS, 0.63 V, 100 C with 5% OCV, and hold is also met at FF. The SRAM figures
 rest on the macros' typical-only views and are estimates.
 
+Revision C is sold in two grades from one layout. The standard grade runs
+``clk_core`` at 888.8 ps (1.125 GHz) and the fast grade at 800 ps
+(1.25 GHz). Every other clock, the uncertainties, the ``err_`` budget and
+the ``shift`` mode are the same in both. The stream budgets keep their
+share of the cycle, 40% at the ports of both levels, rounded up to the
+picosecond.
+
+.. list-table:: Grades
+   :header-rows: 1
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+   * - ``clk_core`` period
+     - 888.8 ps
+     - 800 ps
+   * - ``in_`` and ``out_`` budgets, and the tile's ports
+     - 356 ps
+     - 320 ps
+   * - ECO revision's ``in_`` and ``out_`` budgets
+     - 462 and 445 ps
+     - 416 and 401 ps
+   * - Time inside the cluster on a stream path
+     - 888.8 - 356 - 27 = 505.8 ps
+     - 800 - 320 - 27 = 453 ps
+   * - Throughput, one checked pixel every K/2 cycles
+     - 18.0 GMAC/s a tile, 144 a cluster
+     - 20.0 GMAC/s a tile, 160 a cluster
+
+The constraints take the grade from ``GRADE`` (``standard`` or ``fast``),
+which each sign-off configuration sets. The flow implements the fast grade,
+so every figure below is given for 800 ps where the grades differ.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 25 45
@@ -1069,29 +1117,40 @@ rest on the macros' typical-only views and are estimates.
      - 55 ps (estimate)
      - 50 ps with the same derate
    * - SRAM inputs at SS
-     - about 737 ps (estimate)
-     - 888.8 ps less 27 ps uncertainty, 55 ps setup and about 70 ps for
+     - about 648 ps (estimate)
+     - 800 ps less 27 ps uncertainty, 55 ps setup and about 70 ps for
        the launching flop next to the macro
    * - Early SRAM clock at FF
      - about 31 ps (estimate)
      - 55 ps hold and 8 ps uncertainty less about 32 ps of clock-to-output
        and wire from the launching flop
+   * - Weight SRAM read data into the product sums
+     - the tile's setup slack at SS, at least +10 ps (estimate)
+     - The read data go through the multiply into the product-sum
+       registers with no register after the macro, so a read access longer
+       than the derated view by ``d`` takes ``d`` off these paths' slack.
+       Sign-off times the macro's typical view with a cell derate of 1.10
+       at SS and 0.90 at FF in place of the 5% OCV, and the clock paths
+       with the 5% OCV, so the useful lead is the early capture clock less
+       the late SRAM clock. These paths' worst slack at each grade is
+       therefore how much longer the derated access may be, and divided by
+       1.10 how much longer the typical access may be.
    * - Early weight SRAM clock
      - the tree's earliest tap (estimate)
      - The lanes multiply the read data without a register, so the clock
        leads the registers by as much as the tree allows. A lead ``L``
-       leaves the multiply 888.8 - 27 - 240 + ``L`` ps less wire and setup
+       leaves the multiply 800 - 27 - 240 + ``L`` ps less wire and setup
        at SS. The macro's inputs then keep about ``L`` - 31 ps more hold at
-       FF and about 737 - ``L`` ps for setup at SS, and the read data must
+       FF and about 648 - ``L`` ps for setup at SS, and the read data must
        hold at the product register, which needs ``L`` below 196 ps (the
        derated clock-to-output at FF) plus the shortest multiply path less
        8 ps and the register's hold time.
    * - ``in_`` ports
-     - 356 ps input delay
-     - 888.8 - 356 - 27 = 505.8 ps inside the cluster
+     - 320 ps input delay (356 ps at the standard grade)
+     - 800 - 320 - 27 = 453 ps inside the cluster
    * - ``out_`` ports
-     - 356 ps output delay
-     - 505.8 ps inside the cluster
+     - 320 ps output delay (356 ps)
+     - 453 ps inside the cluster
    * - ``err_`` ports
      - 2.5 ns
      - Half the ``clk_safety`` period
@@ -1099,7 +1158,7 @@ rest on the macros' typical-only views and are estimates.
 Every input of an SRAM is registered next to the macro, and the SRAMs are
 clocked early enough to cover hold without long chains of delay buffers.
 Every cluster port in a ``func`` interface carries that interface's budget
-in both directions. ``in_ready`` has the input stream's 356 ps and
+in both directions. ``in_ready`` has the input stream's budget and
 ``out_ready`` the result stream's. The port delays are counted from the
 mean clock arrival at the port registers. The ``in_`` inputs go straight
 into flops and ``in_ready`` comes straight from one, and the ``out_`` and
@@ -1107,7 +1166,9 @@ into flops and ``in_ready`` comes straight from one, and the ``out_`` and
 ``out_ready`` and ``err_ready`` included, first meets a BUFx4 next to its
 pin, which repair keeps, so that the timing view's lumped pin capacitance
 stands for the pin's whole load: with the first cells up to 63 um from
-their pins, the view missed its netlist's slack by 5.9 ps.
+their pins, the view missed its netlist's slack by 5.9 ps. The two reset
+inputs get such a buffer too, because sign-off wants one between every
+port and its first register.
 
 The tile's inputs carry a minimum delay of 3 ps in ``func``, counted from the
 mean clock arrival at the tile's registers. Every tile input is driven by a
@@ -1121,32 +1182,60 @@ chains the earliest input arrived 11.3 ps after the mean, and the flat hold
 check across the hierarchy left at least 44.8 ps of hold at FF on every path
 from a tile input. The ``shift`` mode keeps the same 3 ps on the inputs that
 spine flops drive, because those flops and their tree are the same in both
-modes, and 0 ps on ``scan_en`` and ``scan_in``.
+modes, and 0 ps on ``scan_en`` and ``scan_in``. Sign-off and the layout tool
+each find the register nearest the mean in their own timer, and on revision
+C's tile the two registers' clocks stood about 7 ps apart, so that four link
+inputs missed hold at sign-off by up to 3.9 ps where the layout tool saw
++6 ps. The routing stage therefore gives every register that an input
+reaches with under 16 ps of hold one more hold cell.
 
 ECO margins
 ~~~~~~~~~~~
 
 The ECO revision tightens the input delay to 462 ps and the output delay to
-445 ps with every flop and the clock tree frozen. The base revision
-therefore keeps margins at the slow corner:
+445 ps at the standard grade, and to 416 and 401 ps at the fast grade, with
+every flop and the clock tree frozen. The ``in_`` paths, which the ECO
+leaves where they are, lose the whole difference. The ``out_`` paths lose
+it too, less what their new wires to the east edge save against the climb
+to the north edge. The base revision therefore keeps these margins of
+setup slack at SS on its own budgets:
 
-* every ``in_`` path has at least 120 ps of setup slack, which covers the
-  462 - 356 = 106 ps that the ECO removes with 14 ps to spare,
-* every ``out_`` path has at least 100 ps, which covers 445 - 356 = 89 ps
-  with 11 ps to spare,
-* for the ECO revision to close with +25 ps, the ``in_`` paths, which the
-  ECO leaves where they are, need 131 ps in the base, while the ``out_``
-  paths gain the difference between the climb to the north edge and their
-  new wires of at most 40 um (``make eco-ports`` lists both sides),
-* the egress flops stay within 40 um of the east edge, so the ECO's new
-  ``out_`` wires are shorter than the base revision's climb of about
-  130 um to the north edge.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Standard grade
+     - Fast grade
+   * - ``in_``
+     - 131 ps: 462 - 356 = 106 ps, and 25 ps for the ECO revision's target
+     - 121 ps: 416 - 320 = 96 ps, and the same 25 ps
+   * - ``out_``
+     - 100 ps: 445 - 356 = 89 ps, and 11 ps to spare
+     - 92 ps: 401 - 320 = 81 ps, and the same 11 ps
+
+The ``out_`` rows count on the ECO's new wires saving at least 14 ps
+against the climb, for the ECO revision's +25 ps. The egress flops stay
+within 40 um of the east edge, so the new wires are shorter than the base
+revision's climb of about 130 um to the north edge. On revision B the
+saving was about 156 ps on ``out_data`` (base +148.9 ps at 356 ps, ECO
+revision +215.8 ps at 445 ps) and 22 ps on ``out_ready`` (+135.1 ps and
++68.5 ps), by ``make eco-ports``.
+
+On one layout the fast grade's rows bind. A base path's slack at the
+standard grade is its slack at the fast grade plus 88.8 - 36 = 52.8 ps, so
+121 ps and 92 ps at the fast grade are 173.8 ps and 144.8 ps at the
+standard grade, above its 131 ps and 100 ps. ``make eco-ports`` lists the
+ports' slack of the base at its own and at the ECO's budgets and of the
+ECO revision, at both grades.
 
 Cell flavours
 ~~~~~~~~~~~~~
 
-LVT is the main flavour and gives the flops and clock buffers. SLVT may be
-used for at most 35% of the cells at each level.
+LVT is the main flavour and gives the flops, clock gates, hold cells and
+the clock tree. SLVT may be used for at most 35% of the cells at each
+level. Revision C's tile uses SLVT for logic cells on its late paths, which
+the layout tool chooses when it sizes them. Synthesis maps to LVT alone.
+The top stays LVT.
 
 ECO revision
 ------------
@@ -1217,6 +1306,13 @@ Revision B (release 1.4) has the fix in the RTL of the packet decoder and the
 error collector. Both of its configurations, ``cluster`` and
 ``cluster_eco``, therefore follow "Isfahan-NPU interface" (section Error
 enable), and every spare of both is free.
+
+Revision C (release 1.5) is revision B's RTL, floorplan and spares, laid
+out for the fast grade (see `Speed plan of revision C`_). Its layouts are
+signed off at both grades: ``tile``, ``cluster`` and ``cluster_eco`` at the
+standard grade and ``tile_fast``, ``cluster_fast`` and ``cluster_eco_fast``
+at the fast grade. Release 1.4 (commit b75a661) is revision B, which is
+signed off at the standard grade only.
 
 The metal fix, its spares, its timing and its masks are described in
 "Isfahan-NPU specification" of release 1.3 (commit 44b1dda, section Metal
@@ -1324,6 +1420,123 @@ The ECO revision lost setup slack on ``out_ready`` (+12.7 ps in release 1.2)
 because the first gate behind the pin's buffer stood 115 um from the later
 pin. The base keeps the gates between ``out_ready`` and the egress registers
 inside the egress region, which gave +60.0 ps on that path in a trial ECO.
+
+Speed plan of revision C
+------------------------
+
+Revision C keeps revision B's function, release latency, outline, pins,
+pin order, floorplan and spare plan, and closes the same layouts at the
+fast grade as well as at the standard one. It aims at +10 ps of setup
+slack at SS at 800 ps in the tile and the base cluster, hold at FF, and
+flat timing at both grades, within revision B's power goals (70.495 mW a
+tile, 570.871 mW a cluster, at the standard grade) and area targets (tile
+3,287.1 um2, top 3,920.7 um2), with at most 430 hold cells in the tile and
+870 in the top, and at most 35% SLVT at each level. The record Speed 1 in
+runs/ gives revision B at 800 ps: the tile misses by 23.5 ps on 160
+endpoints, and the top (+65.0 ps) and the ECO revision (+25.7 ps) pass.
+
+Speed 1 shows the cause. The tile's late paths are chains of 15 to 24 LVT
+cells, 6 to 9 of them full adders, with under 1% of their delay in wire:
+the accumulators (78 endpoints), the product sums behind the weight SRAMs
+(65) and the second requantizer (17). Moving cells therefore gains little,
+and faster cells gain much. The gains below are single trial layouts of the
+tile, each against the one before it, in the layout tool's own timing on
+its extraction (revision B at 800 ps reads about -28 ps there).
+
+.. list-table:: Items, ranked by setup gain in the tile at SS
+   :header-rows: 1
+   :widths: 4 28 36 14 18
+
+   * - Rank
+     - Cause
+     - Fix
+     - Gain at SS
+     - Cost
+   * - 1
+     - Every cell is LVT, and the late paths are deep adder chains whose
+       delay is almost all in their cells.
+     - The layout reads the LVT and SLVT libraries, and the layout tool's
+       placement and setup repair size the late logic into SLVT where that
+       pays. Registers, clock gates, hold cells and the clock tree keep
+       LVT. Every change of flavour comes before the hold repair of its
+       stage, and no cell changes flavour after the routing stage's hold
+       repair.
+     - +62 ps (to +34.0 ps)
+     - 11.6% of the tile's cells SLVT; area +19.6 um2 with the clock
+       stage's old hold margin
+   * - 2
+     - The layout is built to the period that it is signed off at.
+     - The flow implements the fast grade's constraints, and the standard
+       grade is signed off on the same layout.
+     - part of item 1
+     - none
+   * - 3
+     - With SLVT logic the clock stage's 10 ps hold margin padded 333
+       endpoints with 530 hold cells, most of which the routed wires then
+       carried past the margin anyway.
+     - Hold repair at the clock stage aims at 4 ps and at the routing stage
+       at 8 ps, each only where the margin is missed. The 8 ps cover the
+       moves of extraction and the views and what flat timing reads inside
+       the tile.
+     - none (-0.4 ps)
+     - hold cells 532 to 238, area -17.7 um2
+   * - 4
+     - Sign-off and the layout tool count the tile inputs' minimum delay
+       from different registers near the mean clock arrival, about 7 ps
+       apart, and four link inputs missed hold at sign-off by up to 3.9 ps.
+     - The routing stage gives every register that an input reaches with
+       under 16 ps of hold, in either mode, one more hold cell.
+     - none; hold +5.1 ps at sign-off
+     - 6 hold cells
+   * - 5
+     - The top's clock and routing stages repaired the stream paths against
+       the standard grade's ECO budgets (476 and 456 ps), which at 800 ps
+       cost 903 hold cells in the routed repair.
+     - Every stage of the top repairs against the grade's own budget plus
+       its ECO margins (441 and 412 ps at the fast grade), and the reset
+       pins get pin buffers like the data inputs.
+     - top +86.9 ps at sign-off
+     - top hold cells 1,366 to 471
+
+Items checked and not taken:
+
+* Synthesis at 800 ps, LVT alone, built the lanes' carry networks wider
+  and met 800 ps (+35.7 ps), but took the tile to 3,396.2 um2 (+193 um2,
+  over the area target) with 583 hold cells. Synthesis therefore stays at
+  the standard grade's period.
+* Taking the first-step select after the accumulator's adder (RTL) would
+  shorten only the first-step paths, and the accumulator's own carry paths
+  were within 4 ps of them (-19.5 against -23.5 ps), so it gains 4 ps at
+  most. Item 1 closes the tile without it.
+* A larger clock lead for the weight SRAMs. A larger lead only adds hold
+  at the SRAM's inputs and takes setup there, where about 648 ps are
+  available. What bounds it is the read data's hold at the product-sum
+  registers (see `Timing budgets`_) and the taps that the tree offers near
+  the macro, since the flow searches for a lead of 150 ps and takes the
+  nearest tap that comes closest. Item 1 closes the read paths without a
+  new tap search, and the record Speed 2 gives the lead and the read
+  paths' slack at both grades.
+* A threshold pass of its own, which gave the SLVT twin to the logic on any
+  path still under 10 ps after the tool's repair, found no such path at
+  either stage in the trials, so the flow leaves the flavours to the
+  layout tool.
+* Changes to the top's logic or cells. The top has +65 ps at 800 ps as it
+  stands, and its ports meet the fast grade's ECO margins (``in_``
+  +170.2 ps against 121 ps, ``out_`` +96.1 ps against 92 ps, Speed 1). The
+  ECO revision passes at the fast budgets of 416 and 401 ps with +25.7 ps.
+  The top's flow takes the fast grade's constraints (item 5) and stays LVT.
+  The ECO script repairs at the fast grade too, and its target there is
+  sign-off at 416 and 401 ps, while at the standard grade it keeps +25 ps.
+* Lane placement against the weight SRAMs: wire is under 1% of the late
+  paths, so placement is not the lever.
+* The clock tree below the leaf gates, and the spine's link stations and
+  pin buffers, for the same reason.
+
+The record Speed 2 in runs/ gives each item's measured gain and the figures
+of both grades on the final layouts. Two targets stay open there: the spare
+reach in the strip east of the south-east tile (28.5 um against 27.75 um),
+and the base's ``out_`` margin at the fast grade (+74.4 ps against 92 ps),
+which the ECO revision does not need to close.
 
 RTL freeze
 ----------
