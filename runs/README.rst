@@ -377,3 +377,11 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      -
      -
      - trial: SLVT swap alone took the placed tile from -79.7 to +10.4 ps with 12.7% SLVT
+   * - `Speed 2 <speed_2.rst>`_
+     - revision C: the plan's trials, the final flow's first sign-off runs and their fixes, and whole or ``--record`` runs of all six configurations
+     - tile +126.7 / +37.9 ps, cluster +145.2 / +86.9 ps, ECO +60.4 / +15.6 ps (standard / fast)
+     - 0
+     - +5.1 ps (tile), +4.5 ps (top)
+     - 0
+     - 0
+     - tile 3,205.1 um2, 11.6% SLVT, 247 hold cells; top 3,837.1 um2, 471 hold cells; ECO 1,330 changes; spare reach 28.5 um open
