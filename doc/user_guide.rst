@@ -38,7 +38,7 @@ You need the following installed:
 * the sign-off command ``signoff``,
 * Verilator, Yosys, OpenROAD, OpenSTA (``sta``), KLayout and Python 3,
 * the synthesis, layout, simulation and equivalence tools, which
-  ``tools/README.rst`` lists with their versions and steps.
+  the notes in ``tools/`` list with their versions and steps.
 
 ``.ci/run`` installs make, python3 and rsync where they are missing.
 

@@ -300,7 +300,7 @@ cell on a path under +10 ps its SLVT twin, in rounds, with no other change.
 
 The swap alone closes the placed tile with about a third of the 35%
 allowance. The threshold moves of the layout tool's own timing repair,
-asked for alone, changed no cell on the same database (tools/README.rst),
+asked for alone, changed no cell on the same database (see the notes in tools/),
 so the trial swaps by its own script.
 
 What was not checked
