@@ -385,3 +385,19 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      - 0
      - 0
      - tile 3,205.1 um2, 11.6% SLVT, 247 hold cells; top 3,837.1 um2, 471 hold cells; ECO 1,330 changes; spare reach 28.5 um open
+   * - `Release 6 <release_6.rst>`_
+     - release 1.5 (revision C), make signoff from a clean checkout, release bars, six configurations
+     - tile +126.7 / +37.9, cluster +145.2 / +86.9, ECO +60.4 / +15.6 ps
+     - 0
+     - +5.1 ps, +4.5 ps, +4.5 ps
+     - 0
+     - 0
+     - SIGNOFF PASS for all six; own checks PASS but the spare reach of the top and ECO (28.5 um, open); views read-back PASS at both grades
+   * - `DRC windows 3 <drc_windows_3.rst>`_
+     - the deck on revision C's layouts with further seeds
+     -
+     -
+     -
+     -
+     - 0
+     - tile 112 of 192 windows judged (58.3%), cluster 368 of 1,836 (20.0%), ECO 368 (20.0%); all three open
