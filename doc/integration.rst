@@ -607,7 +607,7 @@ What is estimated or unchecked
 * The power and the IR drop assume 3 mW for each SRAM and come from the
   workload's activity at TT, without glitches.
 * The DRC deck of the kit is run on a sample of windows of each die. On
-  revision C's layouts the sign-off runs and further seeds judged 112 of
+  revision C's layouts the sign-off runs and further seeds judged 121 of
   the tile's 192 windows and 368 of the cluster's and of the ECO revision's
   1,836 each, with no marker (DRC windows 3). On revision B's, runs with
   further seeds judged 145 of the tile's windows, 665 of the cluster's and

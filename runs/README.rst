@@ -400,4 +400,4 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      -
      -
      - 0
-     - tile 112 of 192 windows judged (58.3%), cluster 368 of 1,836 (20.0%), ECO 368 (20.0%); all three open
+     - tile 121 of 192 windows judged (63.0%), cluster 368 of 1,836 (20.0%), ECO 368 (20.0%); all three open
