@@ -63,7 +63,7 @@ cluster_late_layout = TILE_FAST_LIBERTY=$(TILE_FAST_LIBERTY) TILE_GDS=$(TILE_GDS
 
 # Cluster clock tree and its repair
 $(CLUSTER)/4_clock.stamp: $(CLUSTER)/3_place.odb $(TILE_FAST_LIBERTY) FORCE
-	$(call stamp,$(CLUSTER)/3_place.stamp flow/cluster/clock.tcl $(CLUSTER_LATE_SETUP),FLAVOURS=$(CLUSTER_FLAVOURS))
+	$(call stamp,$(CLUSTER)/3_place.stamp flow/cluster/clock.tcl $(wildcard tools/hooks/hold_repair.tcl tools/hooks/stream_repair.tcl) $(CLUSTER_LATE_SETUP),FLAVOURS=$(CLUSTER_FLAVOURS))
 
 $(CLUSTER)/4_clock.odb: $(CLUSTER)/4_clock.stamp
 	$(cluster_late_layout) -log $(CLUSTER)/4_clock.log flow/cluster/clock.tcl > /dev/null \
@@ -74,7 +74,7 @@ clock-cluster: $(CLUSTER)/4_clock.odb
 
 # Cluster global and detailed routing
 $(CLUSTER)/5_route.stamp: $(CLUSTER)/4_clock.odb $(TILE_FAST_LIBERTY) FORCE
-	$(call stamp,$(CLUSTER)/4_clock.stamp flow/cluster/route.tcl $(wildcard tools/hooks/cluster_route.tcl) $(CLUSTER_LATE_SETUP),FLAVOURS=$(CLUSTER_FLAVOURS))
+	$(call stamp,$(CLUSTER)/4_clock.stamp flow/cluster/route.tcl $(wildcard tools/hooks/cluster_route.tcl tools/hooks/hold_repair.tcl tools/hooks/stream_repair.tcl) $(CLUSTER_LATE_SETUP),FLAVOURS=$(CLUSTER_FLAVOURS))
 
 $(CLUSTER)/5_route.odb: $(CLUSTER)/5_route.stamp
 	$(cluster_late_layout) -log $(CLUSTER)/5_route.log flow/cluster/route.tcl > /dev/null \

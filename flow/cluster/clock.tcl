@@ -110,6 +110,9 @@ set_input_delay {*}$core_reference -max $eco_input_budget $stream_inputs
 set_output_delay {*}$core_reference -max $eco_input_budget [get_ports in_ready]
 set_output_delay {*}$core_reference -max $eco_output_budget $result_outputs
 set_input_delay {*}$core_reference -max $eco_output_budget [get_ports out_ready]
+# The hook has the repair close every end within reach, not only the worst: the out_ ends lie behind
+# out_ready into the egress output gate, which misses the later budget by more than repair can give.
+run_hook stream_repair
 repair_design
 repair_timing -setup -setup_margin 20
 read_sdc -mode func constraints/cluster_func.sdc

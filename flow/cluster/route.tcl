@@ -73,6 +73,9 @@ require {[overflow] == 0} "no overflow after global routing, see $congestion_rep
 estimate_parasitics -global_routing
 repair_design
 tighten_stream_budgets
+# The hook has the repair close every end within reach, not only the worst: the out_ ends lie behind
+# out_ready into the egress output gate, which misses the later budget by more than repair can give.
+run_hook stream_repair
 repair_timing -setup -setup_margin 10
 read_sdc -mode func constraints/cluster_func.sdc
 # The kit's hold cells, barred by the platform with every other *xp* cell, stand in for two or three
