@@ -99,7 +99,8 @@ stage = "layout"
 reason = "the top's two chains are stitched after global placement, and the RTL ties their outputs low"
 
 # Power of revision C at the fast grade
-# The measured total of revision C's ECO revision on the workload at 800 ps, at TT (runs, Speed 2).
+# The measured total of revision C's ECO revision on the workload at 800 ps, at TT, rounded up (runs,
+# Speed 2), on the final base layout, which added 0.02 mW to release 6's 610.05 mW.
 [[goal]]
 figure = "power_mw"
-max = 610.051
+max = 610.075
