@@ -1,60 +1,60 @@
 name,figure,value
 cluster,bench_effective_gmacs,144.01
-cluster,cell_area_um2,3837.11
+cluster,cell_area_um2,3857.27
 cluster,core_area_um2,168316
 cluster,die_area_um2,176523
 cluster,excepted_endpoints,632
 cluster,exceptions,16
-cluster,hold_slack_ns,0.004506
+cluster,hold_slack_ns,0.00433
 cluster,max_delays_ns,0.8888
 cluster,period_ns,0.8888
-cluster,power_mw,569.711
-cluster,setup_slack_ns,0.145195
+cluster,power_mw,569.74
+cluster,setup_slack_ns,0.141411
 cluster,synth_cells,14354
 cluster,timed_endpoints,24796
-cluster,wire_length_um,402528
+cluster,wire_length_um,402323
 cluster_eco,bench_effective_gmacs,144.01
-cluster_eco,cell_area_um2,3710.38
+cluster_eco,cell_area_um2,3718.06
 cluster_eco,core_area_um2,168316
 cluster_eco,die_area_um2,176523
 cluster_eco,excepted_endpoints,632
 cluster_eco,exceptions,16
-cluster_eco,hold_slack_ns,0.004506
+cluster_eco,hold_slack_ns,0.004363
 cluster_eco,max_delays_ns,0.8888
 cluster_eco,period_ns,0.8888
-cluster_eco,power_mw,569.47
-cluster_eco,setup_slack_ns,0.060447
+cluster_eco,power_mw,569.491
+cluster_eco,setup_slack_ns,0.06489
 cluster_eco,synth_cells,14354
 cluster_eco,timed_endpoints,24796
-cluster_eco,wire_length_um,360169
+cluster_eco,wire_length_um,360223
 cluster_eco_fast,bench_effective_gmacs,160
-cluster_eco_fast,cell_area_um2,3710.38
+cluster_eco_fast,cell_area_um2,3718.06
 cluster_eco_fast,core_area_um2,168316
 cluster_eco_fast,die_area_um2,176523
 cluster_eco_fast,excepted_endpoints,632
 cluster_eco_fast,exceptions,16
-cluster_eco_fast,hold_slack_ns,0.004506
+cluster_eco_fast,hold_slack_ns,0.004363
 cluster_eco_fast,max_delays_ns,0.8
 cluster_eco_fast,period_ns,0.8
-cluster_eco_fast,power_mw,610.05
-cluster_eco_fast,setup_slack_ns,0.015647
+cluster_eco_fast,power_mw,610.074
+cluster_eco_fast,setup_slack_ns,0.02009
 cluster_eco_fast,synth_cells,14354
 cluster_eco_fast,timed_endpoints,24796
-cluster_eco_fast,wire_length_um,360169
+cluster_eco_fast,wire_length_um,360223
 cluster_fast,bench_effective_gmacs,160
-cluster_fast,cell_area_um2,3837.11
+cluster_fast,cell_area_um2,3857.27
 cluster_fast,core_area_um2,168316
 cluster_fast,die_area_um2,176523
 cluster_fast,excepted_endpoints,632
 cluster_fast,exceptions,16
-cluster_fast,hold_slack_ns,0.004506
+cluster_fast,hold_slack_ns,0.00433
 cluster_fast,max_delays_ns,0.8
 cluster_fast,period_ns,0.8
-cluster_fast,power_mw,610.318
-cluster_fast,setup_slack_ns,0.086907
+cluster_fast,power_mw,610.351
+cluster_fast,setup_slack_ns,0.088611
 cluster_fast,synth_cells,14354
 cluster_fast,timed_endpoints,24796
-cluster_fast,wire_length_um,402528
+cluster_fast,wire_length_um,402323
 tile,bench_effective_gmacs,18.002
 tile,bench_release_cycles,9
 tile,cell_area_um2,3205.05
