@@ -132,9 +132,10 @@ farthest that a register on a stream or error port lies from that mean
 arrival. The port budgets count from the mean arrival. The tiles' clock
 pins are reached earlier by their own trees' insertion delay (178.5 ps at
 SS in revision C, 217.8 ps in revision B), so the tile registers line up
-with the spine's. The worst clock slew at a register is 25.3 ps at TT. The
+with the spine's. The worst clock slew at a register is 29.9 ps at TT. The
 figures are those of revision C's base in its final sign-off runs (runs,
-Speed 2), whose worst port skew over the three corners is 16.0 ps, and its
+Speed 2), whose worst port skew over the three corners is 5.6 ps in the functional
+mode and 12.2 ps in the shift mode, and its
 ECO revision keeps the same tree. The tree is the same at both grades. The
 Liberty views carry the insertion delay in their arcs, so read revision C's
 views, not revision B's.
@@ -149,18 +150,18 @@ views, not revision B's.
      - ``clk_core``, revision B
      - ``clk_safety``, revision B
    * - SS
-     - 421.5 ps
-     - 134.5 ps
+     - 422.1 ps
+     - 133.6 ps
      - 442.8 ps
      - 113.1 ps
    * - TT
-     - 321.8 ps
-     - 100.9 ps
+     - 322.2 ps
+     - 100.3 ps
      - 335.8 ps
      - 83.9 ps
    * - FF
-     - 264.6 ps
-     - 81.9 ps
+     - 265.0 ps
+     - 81.4 ps
      - 274.5 ps
      - 67.2 ps
 
@@ -473,14 +474,14 @@ chains and the spare plan stay as they were, and the following change:
   ``npu_cluster_func_fast.sdc`` and the shift mode's pair). The Liberty
   views serve both grades.
 * The timing views. The tiles' trees are 39 ps shorter at SS, and the
-  cluster's mean insertion delay of ``clk_core`` is 421.5 ps at SS against
+  cluster's mean insertion delay of ``clk_core`` is 422.1 ps at SS against
   442.8 ps. Read the new views before you time the SoC again.
 * The cells. The tile uses SLVT for 11.6% of its cells, all of them logic
   on its late paths; the top is LVT.
-* The power. The cluster draws 569.7 mW at the standard grade and 610.3 mW
+* The power. The cluster draws 569.7 mW at the standard grade and 610.4 mW
   at the fast grade on the workload at TT, against revision B's 567.8 mW,
   so the current map of your grid analysis changes.
-* The ECO revision's changes, 1,330 cells against 1,294, listed in
+* The ECO revision's changes, 1,380 cells against 1,294, listed in
   ``signoff/cluster_eco_frozen.toml``.
 
 When you move from revision A to revision B, the outline, the pins and their
@@ -590,7 +591,7 @@ above those pins must stay within the SoC's own share on top of these. Each
 of the 64 SRAM macros is assumed to draw 3 mW on top of its Liberty power.
 Revision C's cluster draws 569.7 mW on its workload at TT at the standard
 grade, 562.8 mW of it in the eight tiles (70.3 mW each), and its grid drops
-0.289%. At the fast grade it draws 610.3 mW, 75.3 mW a tile, and drops
+0.289%. At the fast grade it draws 610.4 mW, 75.3 mW a tile, and drops
 0.310%, and a tile drops 0.975% inside against 0.909% (runs, Speed 2).
 Revision B's drew 567.8 mW and revision A's 583.5 mW, at the standard
 grade. The drop and

@@ -1497,6 +1497,15 @@ its extraction (revision B at 800 ps reads about -28 ps there).
        pins get pin buffers like the data inputs.
      - top +86.9 ps at sign-off
      - top hold cells 1,366 to 471
+   * - 6
+     - The top's setup repair at the later stream budgets went by its worst
+       end, ``out_ready`` into the egress output gate's enable, which it
+       could not close, and left the ``out_`` ends unrepaired: the base
+       kept +74.4 ps on ``out_`` at 320 ps against the 92 ps margin.
+     - The clock and routing stages' repairs at the later budgets close
+       every end within reach, not only the worst.
+     - base ``out_`` +74.4 to +110.6 ps at 320 ps
+     - 32 cells, +20.2 um2 and 0.03 mW in the top; hold cells 471 to 470
 
 Items checked and not taken:
 
@@ -1533,10 +1542,10 @@ Items checked and not taken:
   pin buffers, for the same reason.
 
 The record Speed 2 in runs/ gives each item's measured gain and the figures
-of both grades on the final layouts. Two targets stay open there: the spare
-reach in the strip east of the south-east tile (28.5 um against 27.75 um),
-and the base's ``out_`` margin at the fast grade (+74.4 ps against 92 ps),
-which the ECO revision does not need to close.
+of both grades on the final layouts. One target stays open there: the spare
+reach in the strip east of the south-east tile (28.5 um against 27.75 um).
+The base's ``out_`` margin at the fast grade, short on the layout of
+release 6, is met on the final layout by item 6.
 
 RTL freeze
 ----------

@@ -378,13 +378,13 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      -
      - trial: SLVT swap alone took the placed tile from -79.7 to +10.4 ps with 12.7% SLVT
    * - `Speed 2 <speed_2.rst>`_
-     - revision C: the plan's trials, the final flow's first sign-off runs and their fixes, and whole or ``--record`` runs of all six configurations
-     - tile +126.7 / +37.9 ps, cluster +145.2 / +86.9 ps, ECO +60.4 / +15.6 ps (standard / fast)
+     - revision C: the plan's trials, the final flow's first sign-off runs and their fixes, the third attempt on the fast grade's ``out_`` margin, and whole or ``--record`` runs of all six configurations
+     - tile +126.7 / +37.9 ps, cluster +141.4 / +88.6 ps, ECO +64.9 / +20.1 ps (standard / fast)
      - 0
-     - +5.1 ps (tile), +4.5 ps (top)
+     - +5.1 ps (tile), +4.3 ps (top), +4.4 ps (ECO)
      - 0
      - 0
-     - tile 3,205.1 um2, 11.6% SLVT, 247 hold cells; top 3,837.1 um2, 471 hold cells; ECO 1,330 changes; spare reach 28.5 um open
+     - tile 3,205.1 um2, 11.6% SLVT, 247 hold cells; top 3,857.3 um2, 470 hold cells; ECO 1,380 changes; base ``out_`` +110.6 ps at 320 ps; spare reach 28.5 um open
    * - `Release 6 <release_6.rst>`_
      - release 1.5 (revision C), make signoff from a clean checkout, release bars, six configurations
      - tile +126.7 / +37.9, cluster +145.2 / +86.9, ECO +60.4 / +15.6 ps
@@ -392,7 +392,7 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      - +5.1 ps, +4.5 ps, +4.5 ps
      - 0
      - 0
-     - SIGNOFF PASS for all six; own checks PASS but the spare reach of the top and ECO (28.5 um, open); views read-back PASS at both grades
+     - SIGNOFF PASS for all six; own checks PASS but the spare reach of the top and ECO (28.5 um, open); views read-back PASS at both grades; superseded by release 7, whose top and ECO layouts close the ``out_`` margin
    * - `DRC windows 3 <drc_windows_3.rst>`_
      - the deck on revision C's layouts with further seeds
      -
@@ -401,3 +401,19 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      -
      - 0
      - tile 121 of 192 windows judged (63.0%), cluster 368 of 1,836 (20.0%), ECO 368 (20.0%); all three open
+   * - `Release 7 <release_7.rst>`_
+     - release 1.5 (revision C), make signoff from a clean checkout, release bars, six configurations, on the layouts that close the ``out_`` margin
+     - tile +126.7 / +37.9, cluster +141.4 / +88.6, ECO +64.9 / +20.1 ps
+     - 0
+     - +5.1 ps, +4.3 ps, +4.4 ps
+     - 0
+     - 0
+     - SIGNOFF PASS for all six; own checks PASS but the spare reach of the top and ECO (28.5 um, open); views read-back PASS at both grades
+   * - `DRC windows 4 <drc_windows_4.rst>`_
+     - the deck on release 7's layouts with further seeds
+     -
+     -
+     -
+     -
+     - 0
+     - tile 145 of 192 windows judged (75.5%, target met); cluster and ECO 368 of 1,836 (20.0%) from the sign-off runs, seeds running; both open

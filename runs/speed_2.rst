@@ -7,8 +7,12 @@ each item's measured gain on the trial layouts, what the first sign-off
 runs of the final flow found and the fixes that followed, and the final
 layouts' sign-off figures at both grades against revision B's. The trial
 figures are the layout tool's own timing on its extraction after detailed
-routing; the final ones are sign-off's, from the runs described below at
-commit 89a01ae.
+routing; the final ones are sign-off's. Release 6 (commit 89a01ae) left the
+base's ``out_`` margin short at the fast grade; the third attempt on it
+(section The fast grade's ``out_`` margin) changed the top's clock and
+routing stages, so the top's and the ECO revision's final figures are those
+of the rebuilt layouts at commit 62e3c57 (release 7). The tile is the same
+layout in both.
 
 Tile
 ----
@@ -180,9 +184,8 @@ None of them is taken, and the reach stays open in ``signoff/pending``.
 
 The four cluster configurations' figures on the final layout come from
 runs with ``--record --only size,timing,layout,levels,goals,frozen,macros``
-and release 6 gives their whole sign-off. The whole runs on the layout
-before had passed DRC and LVS, but the decks were not run on the final top
-outside the release.
+at commit 107123d, on the layouts that the out_ repair gave, and release 7
+gives their whole sign-off.
 
 .. list-table:: Top at the fast grade, final layout (sign-off)
    :header-rows: 1
@@ -191,22 +194,21 @@ outside the release.
      - Base
      - ECO revision
    * - Setup WNS at SS
-     - +86.9 ps (a result station's ``in_ready`` into a tile's
-       ``result_ready``, 7 cells, 35 ps of wire)
-     - +15.6 ps (``out_ready`` into the egress clock gate's enable, 4
-       cells, 22 ps of wire)
+     - +88.6 ps (``out_ready`` into the egress output gate's enable, 4
+       cells)
+     - +20.1 ps (the same path from the pin on the east edge)
    * - Hold at FF
-     - +4.5 ps
-     - +4.5 ps
+     - +4.3 ps
+     - +4.4 ps
    * - ECO changes
      -
-     - 1,330: 267 moved, 1,063 removed, none added
+     - 1,380: 267 moved, 1,113 removed, none added
 
 Ports and ECO margins
 ---------------------
 
-``make eco-ports`` on the final layouts (layout tool, sign-off's
-parasitics):
+``make eco-ports`` on release 6's layouts and on the final ones (layout
+tool, sign-off's parasitics of each):
 
 .. list-table:: Port setup slack at SS (ps)
    :header-rows: 1
@@ -216,34 +218,108 @@ parasitics):
      - ``in_ready``
      - ``out_``
      - ``out_ready``
-   * - Base at 356 ps (standard)
+   * - Base at 356 ps (standard), release 6
      - +220.6
      - +315.0
      - +127.2
      - +145.4
-   * - ECO revision at 462 and 445 ps (standard)
+   * - Base at 356 ps (standard), final
+     - +229.9
+     - +283.8
+     - +163.4
+     - +141.5
+   * - ECO revision at 462 and 445 ps (standard), release 6
      - +114.8
      - +208.6
      - +177.2
      - +60.1
-   * - Base at 320 ps (fast)
+   * - ECO revision at 462 and 445 ps (standard), final
+     - +122.6
+     - +184.9
+     - +193.4
+     - +62.3
+   * - Base at 320 ps (fast), release 6
      - +167.8
      - +262.2
      - +74.4
      - +92.6
-   * - ECO revision at 416 and 401 ps (fast)
+   * - Base at 320 ps (fast), final
+     - +177.1
+     - +231.0
+     - +110.6
+     - +88.7
+   * - ECO revision at 416 and 401 ps (fast), release 6
      - +72.0
      - +165.8
      - +132.4
      - +15.3
+   * - ECO revision at 416 and 401 ps (fast), final
+     - +79.8
+     - +142.1
+     - +148.6
+     - +17.5
 
-The base keeps the standard grade's margins (131 ps on ``in_``, 100 ps on
-``out_``) and the fast grade's 121 ps on ``in_``, but only +74.4 ps of the
-fast grade's 92 ps on ``out_data``. The ECO revision closes at both grades
-regardless, since its new wires save about 139 ps on ``out_data``. The
-first final layout, whose routing stage still repaired at the standard
-grade's budgets, kept +124.6 ps on ``out_`` at 320 ps in the layout tool,
-at the cost of the 1,366 hold cells. The margin stays open.
+The final base keeps both grades' margins: 131 and 100 ps at the standard
+grade, 121 and 92 ps at the fast grade, with +177.1 ps on ``in_`` and
++110.6 ps on ``out_data`` at 320 ps. Release 6's base had kept only
++74.4 ps of the 92 ps. The ECO revision closes at both grades, its new
+wires saving about 119 ps on ``out_data`` at the fast grade: the base
+reads +29.6 ps at the ECO's 401 ps, the ECO revision +148.6 ps.
+
+Hold at FF on the ports stays met in both layouts. The ECO revision's
+``out_`` hold is the narrowest, +2.7 ps in the layout tool (+14.4 ps on
+release 6's layout), since the repaired ``out_`` paths are faster and the
+ECO's new wires shorter; sign-off's hold check over every endpoint, the
+output ports included, gives +4.4 ps as its worst.
+
+The fast grade's ``out_`` margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Attempts on the base's ``out_`` margin at the fast grade
+   :header-rows: 1
+   :widths: 40 20 14 26
+
+   * - Attempt
+     - ``out_`` at 320 ps
+     - Top hold cells
+     - ECO revision, ``out_ready`` at 401 ps
+   * - 1. Routing stage repairing at the standard grade's later budgets
+       (476 and 456 ps), the first final layout
+     - +124.6 ps (layout tool)
+     - 1,366
+     - not signed off
+   * - 2. Every stage repairing at the grade's budgets plus the ECO
+       margins (441 and 412 ps), release 6
+     - +74.4 ps
+     - 471
+     - +15.3 ps
+   * - 3. As 2, with the repair going on past its worst end (final)
+     - +110.6 ps
+     - 470
+     - +17.5 ps
+
+The cause of attempt 2's miss showed in the routing stage's log. Its setup
+repair at the later budgets goes by the worst end, which was ``out_ready``
+into the egress output gate's enable, at -59.0 ps of the 412 ps budget on
+the global routes. The repair took it to -35.6 ps and stopped there, with
+29 ends still missing and the ``out_data`` ends among them, although the
+tool reported that some might be within reach. The routed ``out_`` slack at
+320 ps then fell from the clock stage's +121.1 ps to +75.8 ps in the layout
+tool. The flow now has the clock and routing stages' repairs at the later
+budgets go on past the worst end and close every end within reach
+(tools/README.rst, Hooks). The routed ``out_`` slack became +107.1 ps in the
+layout tool and +110.6 ps on sign-off's parasitics; the top gained 32 cells
+(3,857.3 um2 against 3,837.1 um2) and 0.03 mW.
+
+Not changed: on the worst ``out_`` path of release 6's layout at the fast
+grade, the egress register's clock arrives at 455.0 ps (late) and that of
+the register that the port budgets count from at 390.4 ps (early), with
+12.1 ps of reconvergence credit back. The egress registers stand within
+5.6 ps of the mean arrival at SS (sign-off's port skew on the final
+layout); the rest is the 5% OCV on the branches of the tree that the two
+registers do not share. An earlier clock at the egress registers would give
+``out_`` more time, but ``out_ready`` into their clock gate, the ECO
+revision's worst path, would lose it.
 
 Before and after
 ----------------
@@ -316,47 +392,47 @@ Power is at TT on each grade's workload.
      - Revision C, fast
    * - Base setup WNS at SS
      - +136.0 ps
-     - +145.2 ps
+     - +141.4 ps
      - +65.0 ps
-     - +86.9 ps
+     - +88.6 ps
    * - ECO revision setup WNS at SS
      - +70.5 ps
-     - +60.4 ps
+     - +64.9 ps
      - +25.7 ps
-     - +15.6 ps
-   * - Hold WNS at FF (both)
+     - +20.1 ps
+   * - Hold WNS at FF (base, ECO)
      - +3.5 ps
-     - +4.5 ps
+     - +4.3, +4.4 ps
      - +3.5 ps
-     - +4.5 ps
+     - +4.3, +4.4 ps
    * - Cluster ``power_mw``
      - 567.83 mW
-     - 569.71 mW
+     - 569.74 mW
      - not measured
-     - 610.32 mW
+     - 610.35 mW
    * - ECO revision ``power_mw``
      - 567.57 mW
-     - 569.47 mW
+     - 569.49 mW
      - not measured
-     - 610.05 mW
-   * - The top's own standard-cell power
+     - 610.07 mW
+   * - The top's own standard-cell power (base)
      - 6.758 mW
-     - 6.954 mW
+     - 6.984 mW
      -
-     - 7.70 mW
+     - 7.752 mW
    * - The top's standard-cell area, base and ECO
      - 3,829.1 and 3,690.7 um2
-     - 3,837.1 and 3,710.4 um2
+     - 3,857.3 and 3,718.1 um2
      - same layouts
      - same layouts
    * - Hold cells of the top, base and ECO
      - 541, not counted
-     - 471 and 471
+     - 470 and 470
      -
      -
    * - ECO changes
      - 1,294
-     - 1,330
+     - 1,380
      -
      -
    * - IR drop of the cluster grid
@@ -365,15 +441,15 @@ Power is at TT on each grade's workload.
      -
      - 0.310%
 
-Flat timing across the hierarchy (own check, sign-off's parasitics) gave
-setup +126.6 ps at SS and hold +4.5 ps at FF at the standard grade, and
-+37.8 ps and +4.5 ps at the fast grade. Every level's SLVT share is counted
+Flat timing across the hierarchy (own check, sign-off's parasitics, release
+7) gave setup +126.6 ps at SS and hold +4.3 ps at FF at the standard grade,
+and +37.8 ps and +4.3 ps at the fast grade. Every level's SLVT share is counted
 by the targets check: 11.6% in the tile, none in the top.
 
 The tile's standard-cell power rose by 0.20 mW at the standard grade, of
 which 0.15 mW is the clock tree and 0.014 mW the SLVT cells' leakage, and
-the top's by 0.20 mW. The standard grade's goals hold with 0.148 mW (tile)
-and 1.16 mW (cluster) to spare.
+the top's by 0.23 mW, 0.03 mW of it from the ``out_`` repair. The standard
+grade's goals hold with 0.148 mW (tile) and 1.13 mW (cluster) to spare.
 
 SRAM read paths
 ---------------
@@ -427,16 +503,15 @@ Worst paths at the fast grade
      - ``weights.memory_b.ram/rd_out[16]`` into
        ``half_b.lanes[1].lane_unit.product_sum[12]``
    * - Top
-     - +86.9 ps
-     - 7
-     - ``g_tile[4].u_result_station.in_ready`` into the tile's
-       ``result_ready``
-   * - Top
-     - +92.9 ps
+     - +88.6 ps
      - 4
      - ``out_ready`` into the egress output gate's enable
+   * - Top
+     - +93.8 ps
+     - 4
+     - ``out_ready`` into the egress skid gate's enable
    * - ECO revision
-     - +15.2 ps
+     - +20.1 ps
      - 4
      - ``out_ready`` into the egress output gate's enable, from the pin
        on the east edge
