@@ -184,8 +184,14 @@ None of them is taken, and the reach stays open in ``signoff/pending``.
 
 The four cluster configurations' figures on the final layout come from
 runs with ``--record --only size,timing,layout,levels,goals,frozen,macros``
-at commit 107123d, on the layouts that the out_ repair gave, and release 7
-gives their whole sign-off.
+at commit 107123d, on the layouts that the ``out_`` repair gave. Release 7
+gives their whole sign-off with the release bars, and whole runs with
+``--record`` of the four on the working build at commit 331351e, whose
+layouts equal release 7's, gave SIGNOFF PASS (29 checks passed for
+``cluster`` and ``cluster_fast``, 30 for the ECO revision's two) in 99 to
+100 minutes each at ``-j 2``, and left runs/signoff.csv unchanged. The
+tile's two whole ``--record`` runs are those on release 6's tile, which is
+the same layout.
 
 .. list-table:: Top at the fast grade, final layout (sign-off)
    :header-rows: 1
