@@ -186,7 +186,7 @@ The four cluster configurations' figures on the final layout come from
 runs with ``--record --only size,timing,layout,levels,goals,frozen,macros``
 at commit 107123d, on the layouts that the ``out_`` repair gave. Release 7
 gives their whole sign-off with the release bars, and whole runs with
-``--record`` of the four on the working build at commit 331351e, whose
+``--record`` of the four on the working build, started at commit 62e3c57, whose
 layouts equal release 7's, gave SIGNOFF PASS (29 checks passed for
 ``cluster`` and ``cluster_fast``, 30 for the ECO revision's two) in 99 to
 100 minutes each at ``-j 2``, and left runs/signoff.csv unchanged. The
