@@ -416,4 +416,4 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      -
      -
      - 0
-     - tile 145 of 192 windows judged (75.5%, target met); cluster and ECO 368 of 1,836 (20.0%) from the sign-off runs, seeds running; both open
+     - tile 145 of 192 windows judged (75.5%), cluster 1,070 of 1,836 (58.3%), ECO 673 (36.7%); all three targets met

@@ -29,7 +29,37 @@ are not counted.
 Top and ECO revision
 --------------------
 
-Release 7's sign-off runs judged 368 of each die's 1,836 windows (20.0%),
-against targets of 50% (top) and 30% (ECO revision). Seeds on the new
-layouts were running at the commit of this record; their result is not
-given here.
+The seeds on the new layouts started once they were built (commit
+107123d), at ``-j 2`` and low priority, beside release 7, the four whole
+``--record`` runs and up to three other seeds, and took 4,318 to 8,070 s
+each. The union counts the whole ``--record`` runs of both grades, which
+draw one sample, and the seeds that finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs
+     - Union
+     - Target
+   * - Tile
+     - the sign-off runs and seeds 1 to 28, 46 to 51 and 69 to 74
+     - 145 of 192 (75.5%)
+     - 75%
+   * - Cluster
+     - the whole runs and seeds 1, 2, 41, 42, 61 and 62
+     - 1,070 of 1,836 (58.3%)
+     - 50%
+   * - ECO revision
+     - the whole runs and seeds 1 and 2
+     - 673 of 1,836 (36.7%)
+     - 30%
+
+Each seed added fewer windows than it drew, since the samples overlap: on
+the cluster, seed 1 added 171 windows to the sign-off sample's 368, and
+seeds 61, 41, 2, 62 and 42, in the order they finished, 132, 123, 105, 97
+and 74; on the ECO revision seeds 1 and 2 added 173 and 132. Seeds 81 and 101 of the cluster were
+stopped unfinished once the target was reached and are not counted. All
+three levels meet their targets. The windows that were not drawn, 47 of
+the tile's, 766 of the cluster's and 1,163 of the ECO revision's, were not
+judged.

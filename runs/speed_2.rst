@@ -529,5 +529,6 @@ What was not run
 ----------------
 
 The final layouts' DRC was judged by the sign-off runs' own sample and by
-further seeds on the tile only (DRC windows 3). Power and IR at the fast
-grade were not measured for revision B.
+further seeds (DRC windows 3 and 4), on 75.5% of the tile's windows, 58.3%
+of the cluster's and 36.7% of the ECO revision's; the rest were not judged.
+Power and IR at the fast grade were not measured for revision B.
