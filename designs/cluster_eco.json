@@ -76,7 +76,9 @@
       "+test=reset_safety",
       "+test=reset_both",
       "+test=bounds",
-      "+test=error_enable"
+      "+test=error_enable",
+      "+test=weights_behind_load,bad_header_held_link",
+      "+test=rate_k8"
     ],
     "timescale": "1ns/1ps"
   },

@@ -50,7 +50,10 @@
       "+test=extremes",
       "+test=malformed",
       "+test=counters",
-      "+test=reset"
+      "+test=reset",
+      "+test=weights_behind_load",
+      "+test=leading_zero_pixels",
+      "+test=rate_k8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -87,7 +87,8 @@ top = "npu_cluster_tb"
 files = ["model/npu_tile_model_pkg.sv", "model/npu_cluster_model_pkg.sv", "tb/cluster/npu_cluster_tb_pkg.sv",
          "tb/common/sram_port_checker.sv", "tb/common/sram_port_binds.sv", "tb/common/error_crossing_checker.sv",
          "tb/common/error_request_checker.sv", "tb/cluster/error_crossing_binds.sv", "tb/cluster/npu_cluster_tb.sv"]
-plusargs = ["+test=random", "+test=selftest", "+test=layers", "+test=reset_core", "+test=reset_safety"]
+plusargs = ["+test=random", "+test=selftest", "+test=layers", "+test=reset_core", "+test=reset_safety",
+            "+test=weights_behind_load", "+test=bad_header_held_link", "+test=rate_k8"]
 timescale = "1ns/1ps"
 
 # Power of revision C at the fast grade

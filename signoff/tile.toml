@@ -81,7 +81,8 @@ top = "npu_tile_tb"
 files = ["model/npu_tile_model_pkg.sv", "tb/common/sram_port_checker.sv", "tb/common/sram_port_binds.sv",
          "tb/tile/npu_tile_tb.sv"]
 plusargs = ["+test=workload", "+test=random", "+test=bounds", "+test=selftest", "+test=layers", "+test=extremes",
-            "+test=malformed", "+test=counters", "+test=reset"]
+            "+test=malformed", "+test=counters", "+test=reset", "+test=weights_behind_load", "+test=leading_zero_pixels",
+            "+test=rate_k8"]
 
 # Power of revision B
 # The SRAM macros' own 61.536 mW of release 1.3 plus 85% of its 10.540 mW of standard-cell power, on

@@ -81,7 +81,8 @@ top = "npu_tile_tb"
 files = ["model/npu_tile_model_pkg.sv", "tb/common/sram_port_checker.sv", "tb/common/sram_port_binds.sv",
          "tb/tile/npu_tile_tb.sv"]
 plusargs = ["+test=workload", "+test=random", "+test=bounds", "+test=selftest", "+test=layers", "+test=extremes",
-            "+test=malformed", "+test=counters", "+test=reset"]
+            "+test=malformed", "+test=counters", "+test=reset", "+test=weights_behind_load", "+test=leading_zero_pixels",
+            "+test=rate_k8"]
 
 # Power of revision C at the fast grade
 # The measured total of revision C's tile on the workload at 800 ps, at TT (runs, Speed 2).
