@@ -78,7 +78,9 @@ module layer_scheduler (
     logic [4:0] shift2;
     logic [2:0] rotation2;
 
+    // A one-word load claims and finishes in one cycle, so the claim alone takes the slot.
     assign slot_free[index] = ~loading[index] & ~loaded[index]
+                              & ~(load_claim & (load_slot == 1'(index)))
                               & ~(pass1_busy & (pass1_slot == 1'(index)))
                               & ~(pass2_busy & (pass2_slot == 1'(index)));
 
