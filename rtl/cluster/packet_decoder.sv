@@ -71,7 +71,8 @@ module packet_decoder (
   assign payload_error = weight_error || (beat_last != at_end);
 
   // Accept a beat
-  assign beat_ready = dropping || (!in_payload && (opcode != OPCODE_TILE)) || word_ready;
+  // Only a TILE header that passes its checks and a payload beat go to the splitter and wait for it.
+  assign beat_ready = dropping || (!in_payload && ((opcode != OPCODE_TILE) || beat_header_error)) || word_ready;
   assign consume = beat_valid && beat_ready;
   assign header_taken = consume && !dropping && !in_payload;
   assign config_write = header_taken && (opcode == OPCODE_CONFIG) && !beat_header_error;
