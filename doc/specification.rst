@@ -256,9 +256,11 @@ Each pass has a 64-bit multiple-input signature register over its stream of
 
     s_next = {s[62:0], 1'b0} ^ (s[63] ? 64'h1B : 64'h0) ^ p
 
-and for the first pixel of a layer tile ``s_next = p``, as if ``s`` were
-zero. The feedback polynomial is x^64 + x^4 + x^3 + x + 1. Pass 1's
-signature completes three cycles before pass 2's, and the two are compared in
+where ``s`` is all ones (64'hFFFF_FFFF_FFFF_FFFF) before the first pixel of a
+layer tile. The feedback polynomial is x^64 + x^4 + x^3 + x + 1. Because the
+start value is not zero, a zero pixel still moves the signature, and two
+streams that differ only in their number of leading zero pixels give
+different signatures. Pass 1's signature completes three cycles before pass 2's, and the two are compared in
 the cycle after pass 2's completes. Pass 1's signature of the next layer tile
 cannot start before then, because the first pixel of a layer tile leaves a
 lane at least four cycles after the last pixel of the one before.

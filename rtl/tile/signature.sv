@@ -12,11 +12,15 @@ module signature (
   output logic        complete
 );
 
+  // A layer tile starts from all ones, so that leading zero pixels still move the signature.
+  localparam logic [63:0] START = '1;
+  localparam logic [63:0] START_FEEDBACK = {START[62:0], 1'b0} ^ (START[63] ? 64'h1b : 64'h0);
+
   logic [63:0] feedback;
   logic        state_clock;
 
   // shift with the x^64 + x^4 + x^3 + x + 1 feedback
-  assign feedback = {state[62:0], 1'b0} ^ (state[63] ? 64'h1b : 64'h0);
+  assign feedback = pixel_tile_first ? START_FEEDBACK : ({state[62:0], 1'b0} ^ (state[63] ? 64'h1b : 64'h0));
 
   clock_gate state_gate (
     .clk         (clk),
@@ -26,7 +30,7 @@ module signature (
   );
 
   always_ff @(posedge state_clock) begin
-    state <= pixel_tile_first ? pixel : (feedback ^ pixel);
+    state <= feedback ^ pixel;
   end
 
   always_ff @(posedge clk) begin
