@@ -27,8 +27,10 @@ module layer_scheduler (
   // passes
   input  logic       pass1_busy,
   input  logic       pass1_finishing,
+  input  logic       pass1_reading,
   input  logic       pass1_slot,
   input  logic       pass2_busy,
+  input  logic       pass2_reading,
   input  logic       pass2_slot,
 
   output logic       pass1_start,
@@ -78,11 +80,14 @@ module layer_scheduler (
     logic [4:0] shift2;
     logic [2:0] rotation2;
 
-    // A one-word load claims and finishes in one cycle, so the claim alone takes the slot.
+    // A slot takes the next load once pass 2 has issued its last read of it. It is taken from the cycle
+    // in which a load claims it, since a one-word load claims and finishes in one cycle.
     assign slot_free[index] = ~loading[index] & ~loaded[index]
                               & ~(load_claim & (load_slot == 1'(index)))
-                              & ~(pass1_busy & (pass1_slot == 1'(index)))
-                              & ~(pass2_busy & (pass2_slot == 1'(index)));
+                              & ~(pass1_reading & (pass1_slot == 1'(index)))
+                              & ~(start_delay[0] & (start_slot_delay[0] == 1'(index)))
+                              & ~(start_delay[1] & (start_slot_delay[1] == 1'(index)))
+                              & ~(pass2_reading & (pass2_slot == 1'(index)));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -135,7 +140,8 @@ module layer_scheduler (
     assign saved2_rotation[index] = rotation2;
   end
 
-  assign tile_idle = &slot_free;
+  // Weights load only once both passes have finished, since both weight SRAMs are read to the last step.
+  assign tile_idle = ~|loading & ~|loaded & ~load_claim & ~pass1_busy & ~pass2_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

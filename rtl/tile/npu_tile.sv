@@ -77,6 +77,7 @@ module npu_tile #(
 
   logic          pass1_busy;
   logic          pass1_finishing;
+  logic          pass1_reading;
   logic          pass1_slot;
   logic          pass1_weight_read;
   logic [7:0]    pass1_weight_address;
@@ -94,6 +95,7 @@ module npu_tile #(
   logic [4:0]    pass1_result_shift;
 
   logic          pass2_busy;
+  logic          pass2_reading;
   logic          pass2_slot;
   logic          pass2_weight_read;
   logic [7:0]    pass2_weight_address;
@@ -225,8 +227,10 @@ module npu_tile #(
     .weights_words    (weights_words),
     .pass1_busy       (pass1_busy),
     .pass1_finishing  (pass1_finishing),
+    .pass1_reading    (pass1_reading),
     .pass1_slot       (pass1_slot),
     .pass2_busy       (pass2_busy),
+    .pass2_reading    (pass2_reading),
     .pass2_slot       (pass2_slot),
     .pass1_start      (pass1_start),
     .pass1_start_slot (pass1_start_slot),
@@ -294,6 +298,7 @@ module npu_tile #(
     .start_rotation     (3'd0),
     .busy               (pass1_busy),
     .finishing          (pass1_finishing),
+    .reading            (pass1_reading),
     .slot               (pass1_slot),
     .weight_read        (pass1_weight_read),
     .weight_address     (pass1_weight_address),
@@ -343,6 +348,7 @@ module npu_tile #(
     .start_rotation     (pass2_rotation),
     .busy               (pass2_busy),
     .finishing          (),
+    .reading            (pass2_reading),
     .slot               (pass2_slot),
     .weight_read        (pass2_weight_read),
     .weight_address     (pass2_weight_address),

@@ -19,6 +19,7 @@ module pass_control #(
 
   output logic       busy,
   output logic       finishing,
+  output logic       reading,
   output logic       slot,
 
   // next issue, registered at the macros
@@ -79,6 +80,10 @@ module pass_control #(
   assign last_pixel = pixel == pixels;
   assign finishing  = active & last_step & last_pixel;
   assign busy       = active;
+
+  // The read of the last block is issued as the block begins, so the pass has no activation read left
+  // once it works on the last block of its last pixel.
+  assign reading = active & ~(last_pixel & (step[7:2] == k_blocks));
 
   // advance the counters, or restart them
   always_comb begin
