@@ -26,9 +26,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # SRAM views are typical only
-# Their delays get twice the derate of the cells, since no slow or fast view exists.
+# Their delays get twice the derate of the cells, since no slow or fast view exists. Their setup and hold
+# checks get the same 10%, and an early derate above 1 is what lengthens the hold requirement.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 
 # Port drive and load
 # The timing views of the tile are written without the driver, because the cluster times the cell that

@@ -1117,7 +1117,8 @@ so every figure below is given for 800 ps where the grades differ.
      - 218 ps with the 10% derate of a typical-only view
    * - SRAM setup and hold
      - 55 ps (estimate)
-     - 50 ps with the same derate
+     - 50 ps with the same derate, which the constraints of both modes and
+       the flat timing apply to the macros' setup and hold checks
    * - SRAM inputs at SS
      - about 648 ps (estimate)
      - 800 ps less 27 ps uncertainty, 55 ps setup and about 70 ps for
