@@ -252,8 +252,11 @@ The cluster has 18 scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``,
 all on the west edge. In the ``shift`` mode both clock pins carry a 100 MHz
 shift clock and ``scan_en`` is high. ``scan_en`` is static and is not timed
 as a signal that switches between clock edges, so change it only while both
-clocks are stopped. Every chain is built from ASAP7's ``SDFHx1``, whose
-only output is inverted, so a chain inverts its data once for each flop.
+clocks are stopped. Shift mode leaves every register undefined, and the
+rules of the error crossing hold in the ``func`` mode only, so assert both
+resets before you return to the ``func`` mode. Every chain is built from
+ASAP7's ``SDFHx1``, whose only output is inverted, so a chain inverts its
+data once for each flop.
 
 .. list-table::
    :header-rows: 1

@@ -88,7 +88,10 @@ Cluster ports
    * - ``scan_en``
      - in
      - static
-     - Scan enable: high in shift mode, low in functional mode.
+     - Scan enable: high in shift mode, low in functional mode. Shift mode
+       leaves every register undefined, and the rules of the error crossing
+       hold in the ``func`` mode only, so assert both resets before you
+       return to the ``func`` mode.
    * - ``scan_in[17:0]``, ``scan_out[17:0]``
      - in, out
      - shift
@@ -187,6 +190,8 @@ The tile header word (``TILE_HEADER``) is laid out as follows.
      - ``STEP``
      - ``CHECK_WEIGHT``: the weight step address, 0 to 255.
 
+Other bits of the tile header word are ignored.
+
 The payload of each type, counted in 64-bit tile words (one per beat), is:
 
 .. list-table::
@@ -245,7 +250,8 @@ depends on the beat at which the error is found:
   drops every later beat up to and including the next one with ``in_last``.
 
 A long packet (no ``in_last`` on beat ``LENGTH``) is found on beat
-``LENGTH``, which goes to the tiles with ``link_abort``. A short packet
+``LENGTH``, which goes to the tiles with ``link_abort``, unless beat
+``LENGTH`` is the header, which reaches no tile. A short packet
 (``in_last`` before beat ``LENGTH``) is found on the beat with ``in_last``.
 In both cases the packet after it is decoded normally.
 
@@ -274,25 +280,29 @@ the time of writing: in pass 2, lane ``l`` computes output channel
 
 You load a layer as one ``PARAMS`` packet, then its ``WEIGHTS`` packet,
 then its ``ACTIVATIONS`` packets. A ``PARAMS`` packet that changes K or R
-must be followed by a new ``WEIGHTS`` packet. Without one, the following layer
-tiles are discarded (K) or disagree between the passes (R), because SRAM B
+must be followed by a new ``WEIGHTS`` packet. Without one, the following
+layer tiles are discarded while their K differs from that of the last
+``WEIGHTS`` packet (K), or disagree between the passes (R), because SRAM B
 holds the weights rotated by the R in force when they were written. A
 ``CHECK_WEIGHT`` packet that is aborted or has fewer than two words writes
 nothing.
 
 A tile loads weights only between layers. The header word of every packet
 is accepted at once. The first payload word of a ``WEIGHTS`` or
-``CHECK_WEIGHT`` packet waits, with ``link_ready`` low, until every layer
-tile already loaded has been computed, and the old weights stay valid until
-that word is accepted. An ``ACTIVATIONS`` packet waits until an activation SRAM
-is free. Because each input beat feeds all selected tiles at once, a waiting
-tile holds the whole input stream. A result buffer is free again in the cycle
-after the last transfer of its layer tile, the empty transfer of a discard
-included. ``ACTIVATIONS`` packets are computed in the order received. The
-``k``-th layer tile since the tile's reset (counting from 0) has the sequence
-number ``k mod 256`` and uses result buffer ``k mod 4``. It starts once its
-activations are loaded, the previous layer tile's pass 1 has finished, and
-its result buffer is free.
+``CHECK_WEIGHT`` packet waits, with ``link_ready`` low, until each pass of
+every layer tile already loaded has read its last weights, one edge before
+that pass's last accumulation (edge E + 6 + N x K / 2 for a layer tile
+loaded into an idle tile at edge E, see `Timing at the tile ports`_). The
+old weights stay valid until that word is accepted. An ``ACTIVATIONS``
+packet waits until an activation SRAM is free. Because each input beat
+feeds all selected tiles at once, a waiting tile holds the whole input
+stream. A result buffer is free again in the cycle after the result port
+has read its last transfer, the empty transfer of a discard included, into
+its output queue, which holds four transfers. ``ACTIVATIONS`` packets are
+computed in the order received. The ``k``-th layer tile since the tile's
+reset (counting from 0) has the sequence number ``k mod 256`` and uses
+result buffer ``k mod 4``. It starts once its activations are loaded, the
+previous layer tile's pass 1 has finished, and its result buffer is free.
 
 Output pixel ``p``, channel ``c`` of a layer tile is::
 
@@ -308,8 +318,8 @@ instead, and shows as an empty layer tile, when any of these holds:
 
 * the two signatures differ,
 * the two passes did not end exactly two cycles apart (their K or N copies
-  differ so that the products N x K differ; other differences change the
-  signature),
+  differ so that the products N x K differ, and other differences change the
+  signature when they change the pixel stream),
 * the weights are not valid: no ``WEIGHTS`` packet completed since reset,
   the last one was aborted or did not have exactly K words of the layer
   tile's pass 1 K,
@@ -317,7 +327,8 @@ instead, and shows as an empty layer tile, when any of these holds:
   words of its pass 1 N and K.
 
 A discarded layer tile raises one ``status_valid`` pulse with its sequence
-number, and every discard therefore counts once in the error record.
+number, before its empty transfer. Every discard therefore counts once in
+the error record.
 
 The signatures cover the lanes, accumulators, realignment, requantizers,
 signature registers, and each pass's own parameter copies and counters. The
@@ -484,7 +495,7 @@ Each reset can be asserted alone, at any time, with both clocks running.
      - Effect
    * - ``rst_core_n``
      - 16 ``clk_core`` cycles
-     - Clears the ingress, decoder, stations, merge, egress, error collector counts and flags, and every tile. ``in_ready`` and ``out_valid`` fall within 4 ``clk_core`` cycles of the assertion and stay low until at least 6 cycles after the release. Beats in flight are lost. SRAM contents are kept but no longer valid, and every tile's pending parameters return to their reset values, so parameters and weights must be loaded again.
+     - Clears the ingress, decoder, stations, merge, egress, error collector counts and flags, and every tile. ``in_ready`` and ``out_valid`` fall within 4 ``clk_core`` cycles of the assertion and are low at least at the first six rising edges of ``clk_core`` after the release. Beats in flight are lost. SRAM contents are kept but no longer valid, and every tile's pending parameters return to their reset values, so parameters and weights must be loaded again.
    * - ``rst_safety_n``
      - 6 ``clk_safety`` cycles
      - Clears the error reporter, except its acknowledge, which stays high until the core drops the request. ``err_valid`` falls within 4 ``clk_safety`` cycles and stays low until at least 4 cycles after the release. A record that was presented and not accepted is presented again after the release.
@@ -550,14 +561,15 @@ from a register in the spine, so all tiles leave reset in the same cycle.
      - Scan enable and the tile's two chains. The RTL ties ``scan_out`` low; the chains are stitched in the layout.
 
 Inside the tile, ``link_ready`` and ``result_valid`` are low at every clock
-edge at which ``rst_n`` was sampled low at one of the two edges before, and
-``status_valid`` is low at every edge at which ``rst_n`` was sampled low two
-edges before. ``result_keep`` and ``result_last`` are 0 at every edge at which
-``rst_n`` was sampled low at both of the two edges before, stay 0 until the first result
-transfer after the reset, and carry meaning only while ``result_valid`` is
-high. At the cluster, ``out_keep``, ``out_last`` and ``out_row`` are 0
-from the end of a core reset until the first result transfer, and carry
-meaning only while ``out_valid`` is high.
+edge at which ``rst_n`` was sampled low at one of the three edges before,
+and ``status_valid`` is low at every edge at which ``rst_n`` was sampled low
+two edges before. ``result_keep`` and ``result_last`` are 0 at every edge
+at which ``rst_n`` was sampled low at both of the two edges before, stay 0
+until ``result_valid`` first rises after the reset or ``rst_n`` is next
+sampled low, and carry meaning only while ``result_valid`` is high. At the cluster,
+``out_keep``, ``out_last`` and ``out_row`` are 0 from the end of a core
+reset until ``out_valid`` first rises or the next core reset begins, and
+carry meaning only while ``out_valid`` is high.
 
 A tile packet of type ``PARAMS`` or ``CHECK_PARAMS`` with a field out of
 range cannot reach a tile, because the top rejects it. A tile that receives

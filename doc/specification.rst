@@ -291,18 +291,22 @@ first pass 1 accumulation, and goes through the states below.
      - Pass 1 is complete. The compare has not yet been made.
    * - Released
      - The signatures matched and no discard condition holds. The result
-       port reads the N pixels, one per cycle while ``result_ready`` is
-       high, and sets ``result_last`` on pixel N - 1.
+       port reads the N pixels in order, one per cycle while its queue has
+       room, and sets ``result_last`` on pixel N - 1.
    * - Discarded
-     - The buffer is not read. The result port sends one transfer with
-       ``result_keep`` low and ``result_last`` high in the layer tile's
-       place, and the tile pulses ``status_valid`` with the sequence
-       number.
+     - The buffer is not read. The tile pulses ``status_valid`` with the
+       sequence number in the cycle after the compare, and the result port
+       then sends one transfer with ``result_keep`` low and ``result_last``
+       high in the layer tile's place.
 
 The result port serves the buffers in rotation order, and released and
-discarded layer tiles leave in the order they were loaded. A buffer becomes
-free in the cycle after its last transfer, the empty one of a discard
-included, has left the port. ``result_valid`` is driven by a flip-flop.
+discarded layer tiles leave in the order they were loaded. It reads each
+transfer from the buffer into a queue of its own, which holds four transfers
+(the result register and a three-entry skid behind it). Because the reads
+do not wait for ``result_ready``, the port reads only while fewer than four
+transfers are held in the queue or on their way from the buffer. It frees
+the buffer with the read of the last transfer, the empty one of a discard
+included. ``result_valid`` is driven by a flip-flop.
 
 The discard conditions are listed in "Isfahan-NPU interface" (section Tile
 behaviour seen from the ports). Pass control detects misaligned passes. The
@@ -336,12 +340,15 @@ The tile keeps a weights-valid flag and the number of words of the last
 that ends with ``link_abort``, and is set by one that completes without it.
 At its start a layer tile checks that the flag is set and that the word
 count equals its pass 1 K (two words per step, K/2 steps). Otherwise the
-layer tile is discarded, and so is every later one until a good ``WEIGHTS``
-packet arrives.
+layer tile is discarded. A cleared flag stays clear until a good
+``WEIGHTS`` packet arrives, and the word count is compared with each layer
+tile's own pass 1 K.
 
-A ``WEIGHTS`` or ``CHECK_WEIGHT`` packet holds ``link_ready`` low until
-every layer tile already loaded has been computed, because both weight SRAMs
-are read throughout a layer.
+A ``WEIGHTS`` or ``CHECK_WEIGHT`` packet holds ``link_ready`` low before its
+first payload word until each pass of every layer tile already loaded has
+read its last weights, because both weight SRAMs are read throughout a
+layer. "Isfahan-NPU interface" (section Tile behaviour seen from the ports)
+gives the edge.
 
 Pass alignment
 ~~~~~~~~~~~~~~
@@ -379,12 +386,12 @@ Checker self-test
 
 ``CHECK_WEIGHT`` writes one weight step into weight SRAM B alone, at
 ``STEP`` and rotated like ``WEIGHTS``. ``CHECK_PARAMS`` writes the pass 2
-copy of the pending set alone. Both make the passes disagree on purpose, so
-that the safety island and the testbench can drive the compare, the discard,
-the empty layer tile, the status event and the error record through the
-ports. The changed step stays in SRAM B, and the changed copy stays pending,
-until the next ``WEIGHTS`` or ``PARAMS`` packet. To return to normal
-operation you send the layer's ``PARAMS`` and ``WEIGHTS`` again.
+copy of the pending set alone. Both can make the passes disagree on
+purpose, so that the safety island and the testbench can drive the compare,
+the discard, the empty layer tile, the status event and the error record
+through the ports. The changed step stays in SRAM B, and the changed copy
+stays pending, until the next ``WEIGHTS`` or ``PARAMS`` packet. To return to
+normal operation you send the layer's ``PARAMS`` and ``WEIGHTS`` again.
 
 Release latency
 ~~~~~~~~~~~~~~~
@@ -576,15 +583,20 @@ Result buffers
 ~~~~~~~~~~~~~~
 
 The four result buffers set a second bound for the smallest layer tiles.
-Let D = N x K/2 be the compute time of a layer tile. A buffer is taken four
-cycles before the layer tile's first pass 1 accumulation and is free again
-in the cycle after its last pixel has left the port, which with the port
-idle and ready is D + N + 14 cycles later. At full rate the same buffer is
-taken again after 4D cycles, and full rate needs 3D >= N + 14. This holds
-for every allowed layer tile except K = 8 with N = 1, which runs at 16/19 of
-full rate. The smallest layer tile that runs at the full 144 GMAC/s is
-therefore N x K = 16, and ``effective_gmacs`` is measured with N x K of at
-least 16.
+Let D = N x K/2 be the compute time of a layer tile. A buffer is taken at
+the edge at which its layer tile's pass 1 starts, four cycles before the
+first pass 1 accumulation, and is freed at the edge at which the result
+port reads its last transfer. With the port idle and ready the buffer is
+held D + N + 11 cycles from the edge at which it is taken (D + 12 for a
+discard), and the next layer tile in rotation can take it at the edge after
+that. At full rate the same buffer is taken again after 4D cycles, so full
+rate needs 4D >= D + N + 12, that is 3D >= N + 12. Every allowed layer tile
+meets this except K = 8 with N = 1, where 3D is 12.
+
+A layer tile of K = 8 with N = 1 runs below full rate.
+
+The smallest layer tile that runs at full rate is therefore N x K = 16, and
+``effective_gmacs`` is measured with N x K of at least 16.
 
 Output stream
 ~~~~~~~~~~~~~
