@@ -593,10 +593,25 @@ that. At full rate the same buffer is taken again after 4D cycles, so full
 rate needs 4D >= D + N + 12, that is 3D >= N + 12. Every allowed layer tile
 meets this except K = 8 with N = 1, where 3D is 12.
 
-A layer tile of K = 8 with N = 1 runs below full rate.
+At K = 8 with N = 1 the buffers therefore set the rate: four layer tiles
+take D + N + 12 = 17 cycles, 16/17 of full rate. The tile bench's
+``rate_k8`` test measures 4.47 layer tiles every 19 cycles there, and the
+cluster bench's 120.47 MACs a cycle with all eight tiles at K = 8, N = 1.
 
 The smallest layer tile that runs at full rate is therefore N x K = 16, and
 ``effective_gmacs`` is measured with N x K of at least 16.
+
+Activation SRAMs
+~~~~~~~~~~~~~~~~
+
+An activation SRAM is taken from the cycle in which a load claims it until
+pass 2 has issued its last read of it, D - 2 cycles after pass 1 starts on
+it. The first word of the next load is written two cycles after the SRAM
+is free, at the earliest, so no write meets a read. With the words sent
+back to back, the SRAM's next layer tile can start N x K/8 + 2 cycles
+after the SRAM is free, which is D + N x K/8 + 1 cycles after the one
+before started. Full rate needs 2D cycles there, and D + N x K/8 + 1 <= 2D
+holds for every layer tile, so the activation SRAMs never bound the rate.
 
 Output stream
 ~~~~~~~~~~~~~
