@@ -99,9 +99,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's two chains are stitched after global placement, and the RTL ties their outputs low"
 
-# Power of revision C at the fast grade
-# The measured total of revision C's ECO revision on the workload at 800 ps, at TT, rounded up (runs,
-# Speed 2), on the final base layout, which added 0.02 mW to release 6's 610.05 mW.
+# Power at the fast grade
+# The measured total of revision D's ECO revision on the workload at 800 ps, at TT, rounded up (runs,
+# Repairs 1).
 [[goal]]
 figure = "power_mw"
-max = 610.075
+max = 610.081

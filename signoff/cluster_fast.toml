@@ -91,10 +91,9 @@ plusargs = ["+test=random", "+test=selftest", "+test=layers", "+test=reset_core"
             "+test=weights_behind_load", "+test=bad_header_held_link", "+test=rate_k8"]
 timescale = "1ns/1ps"
 
-# Power of revision C at the fast grade
-# Eight tiles at their fast-grade runs' power plus the top's own, the measured total of revision C on
-# the workload at 800 ps, at TT, rounded up (runs, Speed 2). It is that of the final layout, whose out_
-# repair at the later budgets added 0.03 mW to release 6's 610.32 mW.
+# Power at the fast grade
+# Eight tiles at their fast-grade runs' power plus the top's own, the measured total of revision D on
+# the workload at 800 ps, at TT, rounded up (runs, Repairs 1).
 [[goal]]
 figure = "power_mw"
-max = 610.351
+max = 610.418

@@ -84,8 +84,8 @@ plusargs = ["+test=workload", "+test=random", "+test=bounds", "+test=selftest", 
             "+test=malformed", "+test=counters", "+test=reset", "+test=weights_behind_load", "+test=leading_zero_pixels",
             "+test=rate_k8"]
 
-# Power of revision C at the fast grade
-# The measured total of revision C's tile on the workload at 800 ps, at TT (runs, Speed 2).
+# Power at the fast grade
+# The measured total of revision D's tile on the workload at 800 ps, at TT (runs, Repairs 1).
 [[goal]]
 figure = "power_mw"
-max = 75.328
+max = 75.359
