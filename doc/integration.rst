@@ -11,12 +11,12 @@ what you need to place, connect and time it.
 
 The base revision has the result pins on the north edge. The ECO revision
 (``cluster_eco``) moves them to the east edge and tightens the stream
-budgets, and is the one to use with the revised SoC floorplan. Revision C
-(release 1.5) is the current one. Each of its two configurations is one
+budgets, and is the one to use with the revised SoC floorplan. Revision D
+(release 1.6) is the current one. Each of its two configurations is one
 layout signed off at two grades: the standard grade with ``clk_core`` at
-888.8 ps (1.125 GHz) and the fast grade at 800 ps (1.25 GHz). Revisions B
-(release 1.4) and A (release 1.3) are signed off at the standard grade
-only (see `Revisions`_).
+888.8 ps (1.125 GHz) and the fast grade at 800 ps (1.25 GHz), as are
+revision C's (release 1.5). Revisions B (release 1.4) and A (release 1.3)
+are signed off at the standard grade only (see `Revisions`_).
 
 Views
 -----
@@ -130,40 +130,39 @@ spreads east and west from there. The table gives the mean insertion delay
 from each clock pin to the registers, and the port skew, which is the
 farthest that a register on a stream or error port lies from that mean
 arrival. The port budgets count from the mean arrival. The tiles' clock
-pins are reached earlier by their own trees' insertion delay (178.5 ps at
-SS in revision C, 217.8 ps in revision B), so the tile registers line up
-with the spine's. The worst clock slew at a register is 29.9 ps at TT. The
-figures are those of revision C's base in its final sign-off runs (runs,
-Speed 2), whose worst port skew over the three corners is 5.6 ps in the functional
-mode and 12.2 ps in the shift mode, and its
-ECO revision keeps the same tree. The tree is the same at both grades. The
-Liberty views carry the insertion delay in their arcs, so read revision C's
-views, not revision B's.
+pins are reached earlier by their own trees' insertion delay (178.0 ps at
+SS in revision D, 178.5 ps in revision C), so the tile registers line up
+with the spine's. The worst clock slew at a register is 29.8 ps at TT. The
+figures are those of revision D's base in its sign-off runs (runs, Repairs
+1), whose worst port skew over the three corners is 18.6 ps in both modes,
+and its ECO revision keeps the same tree. The tree is the same at both
+grades. The Liberty views carry the insertion delay in their arcs, so read
+revision D's views, not revision C's.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 22 22 22 22
 
    * - Corner (mean insertion delay)
+     - ``clk_core``, revision D
+     - ``clk_safety``, revision D
      - ``clk_core``, revision C
      - ``clk_safety``, revision C
-     - ``clk_core``, revision B
-     - ``clk_safety``, revision B
    * - SS
+     - 424.7 ps
+     - 112.8 ps
      - 422.1 ps
      - 133.6 ps
-     - 442.8 ps
-     - 113.1 ps
    * - TT
+     - 320.8 ps
+     - 84.3 ps
      - 322.2 ps
      - 100.3 ps
-     - 335.8 ps
-     - 83.9 ps
    * - FF
+     - 261.6 ps
+     - 68.5 ps
      - 265.0 ps
      - 81.4 ps
-     - 274.5 ps
-     - 67.2 ps
 
 Resets
 ------
@@ -298,8 +297,9 @@ differs from the base revision in two ways:
 * the input delay budget is 462 ps and the output delay budget 445 ps.
 
 The outline, the other pins, the clocks, the resets and the scan chains are
-the same in both revisions. On revision B's base the ECO moves 267 cells and
-removes 1,027, 1,294 of the 1,500 that it may change, and adds none. On
+the same in both revisions. On revision D's base the ECO moves 267 cells and
+removes 1,075, 1,342 of the 1,500 that it may change, and adds none. On
+revision B's base it moved 267 and removed 1,027 (1,294). On
 revision A's base it moved 267, removed 1,182 and added 31 hold buffers
 (1,480).
 
@@ -344,10 +344,10 @@ egress skid buffer's clock gate (cluster sign-off 9), against +102.5 ps and
 Revisions
 ---------
 
-You order a configuration of a revision, and for revision C also a grade.
-Revision C (release 1.5) has two configurations, ``cluster`` and
+You order a configuration of a revision, and for revisions C and D also a
+grade. Revision D (release 1.6) has two configurations, ``cluster`` and
 ``cluster_eco``, each signed off at the standard and at the fast grade on
-one layout. Revision B (release 1.4) has the same two at the standard grade,
+one layout, and so has revision C (release 1.5). Revision B (release 1.4) has the same two at the standard grade,
 with the error enable fix in their RTL. Revision A (release 1.3) has four,
 two of them with the fix in metal. Every
 configuration of a revision shares its tile layouts, outline, clocks, resets
@@ -363,6 +363,16 @@ budgets and in the error enable.
      - Made from
      - Result pins and budgets
      - Error enable
+   * - D
+     - ``cluster``
+     - RTL of release 1.6, laid out for the fast grade
+     - North edge, 356 ps (standard) or 320 ps (fast)
+     - No ``CONFIG`` packet can silence reporting
+   * - D
+     - ``cluster_eco``
+     - Routed ``cluster`` of revision D
+     - East edge, 462 and 445 ps (standard) or 416 and 401 ps (fast)
+     - No ``CONFIG`` packet can silence reporting
    * - C
      - ``cluster``
      - RTL of release 1.4, laid out for the fast grade
@@ -405,13 +415,28 @@ budgets and in the error enable.
      - No ``CONFIG`` packet can silence reporting
 
 Choose the edge and budgets from your floorplan and the grade from your
-clock, and then order that configuration of revision C. A part of the fast
+clock, and then order that configuration of revision D. A part of the fast
 grade also meets the standard grade's limits, since both are signed off on
 the same layout. If you order revision A, take the metal
 configuration of the pair, unless you need the behaviour of release 1.2. No
 port or register tells the revisions or configurations apart, so the part
 number must. "Isfahan-NPU interface" (section Error enable) gives the rule
 of every configuration with the fix, and what a source-8 event means there.
+
+Errata of revisions A, B and C. Their RTL has four faults that revision D
+mends, in every configuration:
+
+* A ``WEIGHTS`` or ``CHECK_WEIGHT`` packet sent right behind a one-word
+  ``ACTIVATIONS`` packet (K = 8, N = 1) takes its first payload word early,
+  and a layer tile of that tile that then waits for a result buffer is
+  discarded. As a workaround, send a new layer's weights only once the
+  results of the layer before have left the cluster.
+* A ``TILE`` header that fails a check waits for a tile that holds its
+  link, so the input stream stalls and the packet error is reported late.
+* Both signatures start each layer tile at zero, so a fault in a pass's K
+  or N copy that keeps N x K goes undetected when the extra pixels are
+  zero.
+* Layer tiles of K = 8 with N = 1 run at 16/20 of full rate.
 
 Erratum of revision A's ``cluster`` and ``cluster_eco``. One ``CONFIG``
 packet that clears ``ERR_ENABLE``, whether corrupted upstream or sent by
@@ -463,9 +488,23 @@ around the decoder, the nearest free ``NOR2x1`` or ``OAI22x1`` lies up to
 76 um away and the nearest ``AOI22x1`` up to 40 um, against 27.75 um in the
 base. A later fix there needs longer wires or a free cell of another kind.
 
-Revisions B and C need no spare for the fix, so every spare of their two
+Revisions B, C and D need no spare for the fix, so every spare of their two
 configurations is free. The figures in the other sections of these notes are
-revision C's unless they name another revision.
+revision D's unless they name another revision.
+
+When you move from revision C to revision D, the outline, the pins and
+their order, the budgets of both grades, the floorplan, the scan chains and
+the spare plan stay as they were, and the following change:
+
+* The function. The four faults of the errata above are mended, and K = 8
+  with N = 1 runs at 16/17 of full rate.
+* The timing views. The cluster's mean insertion delay of ``clk_core`` is
+  424.7 ps at SS against 422.1 ps, and that of ``clk_safety`` 112.8 ps
+  against 133.6 ps. Read the new views before you time the SoC again.
+* The power. The cluster draws 569.8 mW at the standard grade and 610.4 mW
+  at the fast grade on the workload at TT, about as revision C.
+* The ECO revision's changes, 1,342 cells against 1,380, listed in
+  ``signoff/cluster_eco_frozen.toml``.
 
 When you move from revision B to revision C, the RTL, the outline, the pins
 and their order, the standard grade's budgets, the floorplan, the scan
@@ -592,12 +631,12 @@ The static IR-drop limit of 2% per rail is counted from the cluster's
 supply pins, 1.0% in the cluster grid and 1.0% inside a tile, so your grid
 above those pins must stay within the SoC's own share on top of these. Each
 of the 64 SRAM macros is assumed to draw 3 mW on top of its Liberty power.
-Revision C's cluster draws 569.7 mW on its workload at TT at the standard
-grade, 562.8 mW of it in the eight tiles (70.3 mW each), and its grid drops
-0.289%. At the fast grade it draws 610.4 mW, 75.3 mW a tile, and drops
-0.310%, and a tile drops 0.975% inside against 0.909% (runs, Speed 2).
-Revision B's drew 567.8 mW and revision A's 583.5 mW, at the standard
-grade. The drop and
+Revision D's cluster draws 569.8 mW on its workload at TT at the standard
+grade, 563.0 mW of it in the eight tiles (70.4 mW each), and its grid drops
+0.344%. At the fast grade it draws 610.4 mW, 75.4 mW a tile, and drops
+0.382%, and a tile drops 0.975% inside against 0.909% (runs, Repairs 1).
+Revision C's drew 569.7 mW, revision B's 567.8 mW and revision A's
+583.5 mW, at the standard grade. The drop and
 the power of the whole cluster are measured by the power and drop checks of
 sign-off, with the activity of the cluster's workload run, and are recorded
 in runs/.
@@ -606,7 +645,8 @@ What is estimated or unchecked
 ------------------------------
 
 * The SRAMs have typical views only. Their timing at SS and FF is the
-  typical view with a 10% derate, so every slack and every Liberty arc that
+  typical view with a 10% derate of its delays and of its setup and hold
+  checks, so every slack and every Liberty arc that
   passes through an SRAM is an estimate.
 * The power and the IR drop assume 3 mW for each SRAM and come from the
   workload's activity at TT, without glitches.

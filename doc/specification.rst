@@ -650,7 +650,7 @@ down the channel between tile columns 1 and 2 to the middle of the spine.
 From there its trunk runs east and west, so that no branch spans more than
 half the spine's 650 um. The tree balances each tile's clock pin against the
 insertion delay of the tile's own tree, which the tile's timing view gives
-(178.5 ps at SS in revision C), so that the tile's registers line up with
+(178.0 ps at SS in revision D), so that the tile's registers line up with
 the spine's. A trunk from the west edge took 22 levels and 533.6 ps of mean
 latency at SS,
 and the 5% derates on it cost the ``in_`` paths about 55 ps. From the
@@ -1099,7 +1099,7 @@ The targets of the requirements (Requirements, in priority order) hold at
 SS, 0.63 V, 100 C with 5% OCV, and hold is also met at FF. The SRAM figures
 rest on the macros' typical-only views and are estimates.
 
-Revision C is sold in two grades from one layout. The standard grade runs
+Revisions C and D are sold in two grades from one layout. The standard grade runs
 ``clk_core`` at 888.8 ps (1.125 GHz) and the fast grade at 800 ps
 (1.25 GHz). Every other clock, the uncertainties, the ``err_`` budget and
 the ``shift`` mode are the same in both. The stream budgets keep their
@@ -1263,7 +1263,7 @@ Cell flavours
 
 LVT is the main flavour and gives the flops, clock gates, hold cells and
 the clock tree. SLVT may be used for at most 35% of the cells at each
-level. Revision C's tile uses SLVT for logic cells on its late paths, which
+level. The tile of revisions C and D uses SLVT for logic cells on its late paths, which
 the layout tool chooses when it sizes them. Synthesis maps to LVT alone.
 The top stays LVT.
 
@@ -1337,12 +1337,24 @@ error collector. Both of its configurations, ``cluster`` and
 ``cluster_eco``, therefore follow "Isfahan-NPU interface" (section Error
 enable), and every spare of both is free.
 
-Revision C (release 1.5) is revision B's RTL, floorplan and spares, laid
-out for the fast grade (see `Speed plan of revision C`_). Its layouts are
-signed off at both grades: ``tile``, ``cluster`` and ``cluster_eco`` at the
-standard grade and ``tile_fast``, ``cluster_fast`` and ``cluster_eco_fast``
-at the fast grade. Release 1.4 (commit b75a661) is revision B, which is
-signed off at the standard grade only.
+Revision D (release 1.6) is the design of this document: revision C's
+floorplan, spares and flow, with four faults of its RTL mended and the
+SRAMs' setup and hold checks timed at 55 ps, laid out again for the fast
+grade. Its layouts are signed off at both grades: ``tile``, ``cluster`` and
+``cluster_eco`` at the standard grade and ``tile_fast``, ``cluster_fast``
+and ``cluster_eco_fast`` at the fast grade.
+
+Revision C (release 1.5, commit 62e3c57) is revision B's RTL, floorplan and
+spares, laid out for the fast grade (see `Speed plan of revision C`_) and
+signed off at both grades. Its RTL differs from this document in four ways.
+A ``WEIGHTS`` or ``CHECK_WEIGHT`` packet right behind a one-word
+``ACTIVATIONS`` packet takes its first payload word early, and a layer tile
+that then waits for a result buffer is discarded. A ``TILE`` header that
+fails a check waits for a tile that holds its link. Both signatures start
+each layer tile at zero, so passes with other K and N but the same N x K
+match when the extra pixels are zero. K = 8 with N = 1 runs at 16/20 of
+full rate. Release 1.4 (commit b75a661) is revision B, which is signed off
+at the standard grade only. Revisions A and B have the same four faults.
 
 The metal fix, its spares, its timing and its masks are described in
 "Isfahan-NPU specification" of release 1.3 (commit 44b1dda, section Metal

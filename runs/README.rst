@@ -417,3 +417,11 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      -
      - 0
      - tile 145 of 192 windows judged (75.5%), cluster 1,070 of 1,836 (58.3%), ECO 673 (36.7%); all three targets met
+   * - `Repairs 1 <repairs_1.rst>`_
+     - revision D: four RTL faults mended with a failing test each, the SRAMs' setup and hold checks timed at 55 ps, every level built again, ``--record`` runs of all six configurations and the own checks
+     - tile +128.2 / +39.4 ps, cluster +131.0 / +78.2 ps, ECO +50.8 / +6.0 ps (standard / fast)
+     - 0
+     - +3.5 ps (tile), +2.9 ps (top), +3.0 ps (ECO)
+     - 0
+     -
+     - tile 3,194.2 um2, 15.8% SLVT, 271 hold cells; top 3,862.0 um2, 558 hold cells; ECO 1,342 changes; base ``out_`` +122.4 ps at 320 ps; spare reach 27.2 um; K = 8, N = 1 at 16/17 of full rate
