@@ -49,7 +49,8 @@ The new tests were run in the simulator and in sign-off's bench
      - FAIL: 102.40 MACs a cycle
      - PASS: 120.47 MACs a cycle
 
-Every existing test of both benches passed before and after each change.
+Every existing test of both benches passed on the RTL before the changes
+and after all of them.
 
 A layer tile lost behind a one-word load
 ----------------------------------------
