@@ -425,3 +425,19 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      - 0
      -
      - tile 3,194.2 um2, 15.8% SLVT, 271 hold cells; top 3,862.0 um2, 558 hold cells; ECO 1,342 changes; base ``out_`` +122.4 ps at 320 ps; spare reach 27.2 um; K = 8, N = 1 at 16/17 of full rate
+   * - `Release 8 <release_8.rst>`_
+     - release 1.6 (revision D), make signoff from a clean checkout, release bars, six configurations
+     - tile +128.2 / +39.4, cluster +131.0 / +78.2, ECO +50.8 / +6.0 ps
+     - 0
+     - +3.5 ps, +2.9 ps, +3.0 ps
+     - 0
+     - 0
+     - SIGNOFF PASS for all six; own checks PASS, the spare checks included; views read-back PASS at both grades
+   * - `DRC windows 5 <drc_windows_5.rst>`_
+     - the deck on revision D's layouts with further seeds
+     -
+     -
+     -
+     -
+     - 0
+     - tile 95 of 192 windows judged (49.5%), cluster 368 of 1,836 (20.0%), ECO 368 (20.0%); all three open
