@@ -347,8 +347,9 @@ Revisions
 You order a configuration of a revision, and for revisions C and D also a
 grade. Revision D (release 1.6) has two configurations, ``cluster`` and
 ``cluster_eco``, each signed off at the standard and at the fast grade on
-one layout, and so has revision C (release 1.5). Revision B (release 1.4) has the same two at the standard grade,
-with the error enable fix in their RTL. Revision A (release 1.3) has four,
+one layout, and so has revision C (release 1.5). Revision B (release 1.4)
+has the same two at the standard grade, with the error enable fix in their
+RTL. Revision A (release 1.3) has four,
 two of them with the fix in metal. Every
 configuration of a revision shares its tile layouts, outline, clocks, resets
 and scan chains, and the configurations differ in the result pins and

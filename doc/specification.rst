@@ -260,10 +260,11 @@ where ``s`` is all ones (64'hFFFF_FFFF_FFFF_FFFF) before the first pixel of a
 layer tile. The feedback polynomial is x^64 + x^4 + x^3 + x + 1. Because the
 start value is not zero, a zero pixel still moves the signature, and two
 streams that differ only in their number of leading zero pixels give
-different signatures. Pass 1's signature completes three cycles before pass 2's, and the two are compared in
-the cycle after pass 2's completes. Pass 1's signature of the next layer tile
-cannot start before then, because the first pixel of a layer tile leaves a
-lane at least four cycles after the last pixel of the one before.
+different signatures. Pass 1's signature completes three cycles before
+pass 2's, and the two are compared in the cycle after pass 2's completes.
+Pass 1's signature of the next layer tile cannot start before then, because
+the first pixel of a layer tile leaves a lane at least four cycles after the
+last pixel of the one before.
 
 Result buffers and result port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1263,9 +1264,9 @@ Cell flavours
 
 LVT is the main flavour and gives the flops, clock gates, hold cells and
 the clock tree. SLVT may be used for at most 35% of the cells at each
-level. The tile of revisions C and D uses SLVT for logic cells on its late paths, which
-the layout tool chooses when it sizes them. Synthesis maps to LVT alone.
-The top stays LVT.
+level. The tile of revisions C and D uses SLVT for logic cells on its late
+paths, which the layout tool chooses when it sizes them. Synthesis maps to
+LVT alone. The top stays LVT.
 
 ECO revision
 ------------
