@@ -652,12 +652,11 @@ What is estimated or unchecked
 * The power and the IR drop assume 3 mW for each SRAM and come from the
   workload's activity at TT, without glitches.
 * The DRC deck of the kit is run on a sample of windows of each die. On
-  revision C's layouts the sign-off runs and further seeds judged 121 of
-  the tile's 192 windows and 368 of the cluster's and of the ECO revision's
-  1,836 each, with no marker (DRC windows 3). On revision B's, runs with
-  further seeds judged 145 of the tile's windows, 665 of the cluster's and
-  676 of the ECO revision's (DRC windows 2), and on release 1.2's, 995 of
-  the cluster's. The windows that were not drawn, many of them over the tile's
+  revision D's layouts the sign-off runs and further seeds judged 95 of the
+  tile's 192 windows, 368 of the cluster's 1,836 and 676 of the ECO
+  revision's, with no marker (DRC windows 5). On revision C's they judged
+  145, 1,070 and 673 (DRC windows 4), on revision B's 145, 665 and 676
+  (DRC windows 2), and on release 1.2's 995 of the cluster's. The windows that were not drawn, many of them over the tile's
   SRAMs, were not judged. The markers of the rules that stock blocks
   break too are not judged either.
 * The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the

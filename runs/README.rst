@@ -440,4 +440,4 @@ layout pictures in this folder are drawn by ``make pictures`` from the build.
      -
      -
      - 0
-     - tile 95 of 192 windows judged (49.5%), cluster 368 of 1,836 (20.0%), ECO 368 (20.0%); all three open
+     - tile 95 of 192 windows judged (49.5%), cluster 368 of 1,836 (20.0%), ECO 676 (36.8%); the tile and cluster targets open, the ECO target met

@@ -35,6 +35,13 @@ after about 125 windows, to give release 8's four cluster runs, whose drc
 checks judge the same 368 windows twice at each grade, the whole machine.
 None of these runs counts.
 
+Once release 8 had ended, seeds 1 and 2 of the ECO revision ran again at
+``-j 6`` each and passed with no marker, in 3,395 and 3,417 s. With
+release 8's runs they judged 676 of the ECO revision's windows (36.8%):
+seed 1 added 173 windows and seed 2 135. Seed 1 of the cluster ran beside
+them at ``-j 3`` and was stopped unfinished after 85 windows, since it
+could not end before the landing.
+
 .. list-table::
    :header-rows: 1
 
@@ -51,10 +58,10 @@ None of these runs counts.
      - 368 of 1,836 (20.0%)
      - 50%
    * - ECO revision
-     - release 8's runs
-     - 368 of 1,836 (20.0%)
+     - release 8's runs and seeds 1 and 2
+     - 676 of 1,836 (36.8%)
      - 30%
 
-All three targets are open on revision D's layouts. On revision C's
-layouts they were met with 40 seeds of the tile, six of the cluster and
-two of the ECO revision (DRC windows 4).
+The ECO revision's target is met. The tile's and the cluster's are open on
+revision D's layouts. On revision C's layouts they were met with 40 seeds
+of the tile and six of the cluster (DRC windows 4).
